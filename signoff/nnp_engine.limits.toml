@@ -6,16 +6,16 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-# the top level's share of the 3% static drop per rail
-ir_drop_pct = 1.5
+# the top level's share of the 3% static drop per rail; the partition has
+# the other 1.2%
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# the top's own macros; the partition brings its own run's power
 [power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_64x256 = 2.5
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
 
@@ -62,3 +62,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_neighbors_per_kcycle"
 min = 950
+
+# L outline fixed at RTL freeze: bounding box 544.320 x 410.400 um, with the
+# router's notch of 97.632 x 205.200 um at the northeast corner
+[[goal]]
+figure = "die_area_um2"
+max = 223389

@@ -6,8 +6,9 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-# the partition's share of the 3% static drop per rail
-ir_drop_pct = 1.5
+# the partition's share of the 3% static drop per rail; the top has the
+# other 1.8% (measured at RTL freeze: partition 0.91%, top about 1.52%)
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "M5"
@@ -28,3 +29,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze, 214.272 x 203.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 43506
