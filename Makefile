@@ -340,7 +340,7 @@ $(EB)/2_place.def: $(EB)/2_place.odb
 
 .PHONY: check-floorplan
 check-floorplan: $(PB)/2_place.def $(EB)/2_place.def
-	$(PYTHON) flow/check_floorplan.py partition $(PB)/2_place.def
+	$(PYTHON) flow/check_floorplan.py partition $(PB)/2_place.def --routed $(PB)/6_final.def
 	$(PYTHON) flow/check_floorplan.py engine $(EB)/2_place.def --lef $(PB)/nnp_partition.lef
 
 # Write a stage's DEF for the pictures

@@ -7,8 +7,11 @@ import os
 import re
 import sys
 
+# The specification's utilization is a floorplan figure: standard-cell area
+# over the core less the macros, on the placed design before the clock tree,
+# since that figure sized the outline. The routed figure is only reported.
 UTILIZATION = 46.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 0.5
 MAX_CHANNEL_UM = 12.0
 BUFFER_CHANNEL_UM = (25.0, 35.0)
 RESERVE_FILL_PCT = 20.0
@@ -219,14 +222,16 @@ def check_layers(design, failures, script, top_layer):
                    f"pin layers {sorted(pin_layers)} within {top_layer}")
 
 
-def check_partition(design, sizes, failures, place_script):
+def check_partition(design, sizes, failures, place_script, routed=None):
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
 
     # Utilization
     value = utilization(design, sizes)
     failures.check(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization {value:.1f}% within {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
+                   f"utilization {value:.1f}% at placement within {UTILIZATION:.1f} +- {UTILIZATION_TOLERANCE:.1f}%")
+    if routed:
+        print(f"  utilization after routing {utilization(routed, sizes):.1f}% (reported, not judged)")
 
     # Macros
     boxes = macro_boxes(design, sizes)
@@ -309,10 +314,11 @@ def check_engine(design, sizes, failures, place_script):
         return
     for name, (master, x0, y0, x1, y1, orient) in sorted(boxes.items()):
         failures.check(orient in ORIENTATIONS, f"{name} placed {ORIENTATIONS.get(orient, orient)}")
-    expected = {"u_part0": "N", "u_part1": "FN", "u_part2": "N", "u_part3": "FN"}
-    for name, orient in expected.items():
+    expected = {"u_part0": ("N", "the spine"), "u_part1": ("FN", "the spine"), "u_part2": ("N", "the spine"),
+                "u_part3": ("N", "the corner region")}
+    for name, (orient, side) in expected.items():
         failures.check(name in parts and parts[name][5] == orient,
-                       f"{name} placed {ORIENTATIONS[orient]}, pin edge on the spine")
+                       f"{name} placed {ORIENTATIONS[orient]}, pin edge on {side}")
     if any(name not in parts for name in expected):
         return
     p0, p1, p2, p3 = (parts[name] for name in ("u_part0", "u_part1", "u_part2", "u_part3"))
@@ -376,6 +382,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="macro or abstract LEF")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__))))
+    parser.add_argument("--routed", help="routed DEF of the same level, whose utilization is reported")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
@@ -392,8 +399,14 @@ def main():
     failures.check(not missing, f"every master has a LEF size ({len(missing)} missing)")
     if missing:
         return 1
+    routed = None
+    if args.routed:
+        if os.path.isfile(args.routed):
+            routed = read_def(args.routed)
+        else:
+            print(f"  no routed layout at {args.routed}, so no routed utilization")
     if args.level == "partition":
-        check_partition(design, sizes, failures, os.path.join(args.flow, "partition", "place.tcl"))
+        check_partition(design, sizes, failures, os.path.join(args.flow, "partition", "place.tcl"), routed)
     else:
         check_engine(design, sizes, failures, os.path.join(args.flow, "engine", "place.tcl"))
     print(f"check: {len(failures.items)} failed")

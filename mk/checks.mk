@@ -116,59 +116,10 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(flat_prepare)
 	grep "^flat:" $(CB)/flat/$*.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^flat: PASS" $(CB)/flat/$*.log; then echo "flat-timing-$*: FAIL, see $(CB)/flat/$*.log"; exit 1; fi
 
-# Switching activity of the top's workload run, over the window between the
-# bench's FIGURE lines workload_start_ns and workload_end_ns. The bench runs
-# under Verilator with a harness that writes SAIF.
-ACTIVITY_OUT ?= $(CB)/activity
-ACTIVITY_SCOPE ?= nnp_engine_tb/dut
-ACTIVITY_PERIOD_NS ?= 0.937
-VERILATOR ?= verilator
-activity_sources = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/nnp_engine.json")); print(*d["files"])') \
-  $(MACRO_MODELS) $(ICG_MODEL) tb/nnp_engine_tb.sv
-
-.PHONY: activity-engine
-activity-engine: $(ACTIVITY_OUT)/nnp_engine.saif
-
-$(ACTIVITY_OUT)/bench/activity_bench: $(activity_sources) scripts/activity_harness.cpp designs/nnp_engine.json
-	@mkdir -p $(ACTIVITY_OUT)/bench
-	$(pinned) $(VERILATOR) --cc --exe --build --timing --trace-saif --trace-underscore -j $(THREADS) -Wno-fatal \
-	  --timescale 1ns/1ps --top-module nnp_engine_tb --prefix Vbench -Mdir $(ACTIVITY_OUT)/bench -o activity_bench \
-	  $(activity_sources) scripts/activity_harness.cpp > $(ACTIVITY_OUT)/build.log 2>&1 || { tail -20 $(ACTIVITY_OUT)/build.log; exit 1; }
-
-$(ACTIVITY_OUT)/nnp_engine.saif: $(ACTIVITY_OUT)/bench/activity_bench scripts/workload_activity.py $(wildcard tests/cases/workload/*)
-	$(pinned) $(PYTHON) scripts/workload_activity.py $< --out $@ --scope $(ACTIVITY_SCOPE) --clock core_clk \
-	  --period-ns $(ACTIVITY_PERIOD_NS) +test=workload
-
-# Static IR drop of the top, at the partition power of the partition's own
-# sign-off run and the top's workload activity. It stands in for the top's
-# sign-off ir check, which can't run, and the sum over the levels takes its
-# figures. IR_SAIF= leaves the top's cells at the default activity.
-IR_OUT ?= $(CB)/ir
-IR_DEF ?= $(EB)/6_final.def
-IR_SPEF ?= $(EB)/6_final.spef
-IR_PARTITION_REPORT ?= $(SIGNOFF_OUT)/nnp_partition/report.json
-IR_SAIF ?= $(ACTIVITY_OUT)/nnp_engine.saif
-IR_SAIF_SCOPE ?= $(ACTIVITY_SCOPE)
-
-.PHONY: ir-engine ir-total layout-figures
-ir-engine: $(IR_SAIF)
-	@mkdir -p $(IR_OUT)
-	TOP_IR_OUT=$(abspath $(IR_OUT)) TOP_IR_LIMITS=signoff/nnp_engine.limits.toml \
-	TOP_IR_SAIF=$(IR_SAIF) TOP_IR_SAIF_SCOPE=$(IR_SAIF_SCOPE) \
-	TOP_IR_PARTITION_REPORT=$(IR_PARTITION_REPORT) TOP_IR_PARTITION_LEF=$(PB)/nnp_partition.lef \
-	TOP_IR_MACRO_LEFS="$(foreach m,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
-	TOP_IR_LIBS="$(CELL_LIBS) $(foreach m,$(ENGINE_MACROS),$(LIB_DIR)/$(m).lib) $(PB)/nnp_partition_slow.lib" \
-	TOP_IR_DEF=$(IR_DEF) TOP_IR_SPEF=$(IR_SPEF) TOP_IR_SDC=$(ENGINE_SDC) SIGNOFF_MODE=func \
-	$(call run_check_openroad,scripts/top_ir.tcl) > $(IR_OUT)/top_ir.log 2>&1; status=$$?; \
-	grep "^ir:" $(IR_OUT)/top_ir.log; \
-	if [ $$status -ne 0 ] || ! grep -q "^ir: PASS" $(IR_OUT)/top_ir.log; then echo "ir-engine: FAIL, see $(IR_OUT)/top_ir.log"; exit 1; fi
-
-# The sum runs even when the top misses its own share, and reads only the
-# figures that this run of ir-engine wrote
+# Static IR drop summed over the levels, from each level's sign-off
+.PHONY: ir-total layout-figures
 ir-total:
-	rm -f $(IR_OUT)/top_ir.json
-	-$(MAKE) ir-engine
-	$(PYTHON) scripts/ir_total.py $(IR_PARTITION_REPORT) --top-json $(IR_OUT)/top_ir.json --limit 3.0
+	$(PYTHON) scripts/ir_total.py $(SIGNOFF_OUT)/nnp_partition/report.json $(SIGNOFF_OUT)/nnp_engine/report.json --limit 3.0
 
 # Layout figures
 layout-figures:

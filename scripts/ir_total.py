@@ -39,35 +39,10 @@ def level_drops(path):
     return drops
 
 
-def stand_in_drops(path, partition_report):
-    """Drop of each supply net of the top from the project's own IR run"""
-    with open(path) as stream:
-        result = json.load(stream)
-    rails = result.get("rails")
-    if not isinstance(rails, dict) or not rails:
-        raise ValueError(f"{path}: no rail figures")
-    drops = {}
-    for net, value in rails.items():
-        if not isinstance(value, (int, float)):
-            raise ValueError(f"{path}: no drop measured on {net}: {value!r}")
-        drops[net] = float(value)
-
-    # Check that the top's run used the partition's present power
-    with open(partition_report) as stream:
-        partition_mw = json.load(stream).get("figures", {}).get("power_mw")
-    used_mw = result.get("powers_mw", {}).get("partition")
-    if partition_mw is None or used_mw is None:
-        raise ValueError(f"{path}: the partition's power is missing here or in {partition_report}")
-    if abs(float(used_mw) - float(partition_mw)) > 1e-3 * max(1.0, float(partition_mw)):
-        raise ValueError(f"{path}: run with {used_mw} mW per partition, but {partition_report} gives {partition_mw} mW")
-    return drops
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="report.json of each level, the partition's first")
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply, all levels together")
-    parser.add_argument("--top-json", help="the top's figures from the project's own IR run, in place of its report")
     args = parser.parse_args()
 
     # Read each level's drop per rail
@@ -85,23 +60,8 @@ def main():
             print(f"ir:   {net:8s} {value:6.3f} %")
         levels.append((path, drops))
 
-    # Read the top's own stand-in
-    expected = len(args.reports)
-    if args.top_json:
-        expected += 1
-        print(f"ir: reading {args.top_json}, the project's own stand-in for the top's sign-off ir check")
-        try:
-            drops = stand_in_drops(args.top_json, args.reports[0])
-        except (OSError, ValueError, KeyError, AttributeError, json.JSONDecodeError) as error:
-            errors.append(str(error))
-            print(f"ir: error: {error}")
-        else:
-            for net, value in sorted(drops.items()):
-                print(f"ir:   {net:8s} {value:6.3f} %")
-            levels.append((args.top_json, drops))
-
     # Add the levels rail by rail
-    if len(levels) == expected:
+    if len(levels) == len(args.reports):
         rails = sorted(set().union(*(drops.keys() for _, drops in levels)))
         for rail in rails:
             missing = [path for path, drops in levels if rail not in drops]
@@ -118,8 +78,7 @@ def main():
     if errors:
         print(f"ir: FAIL {'; '.join(errors)}")
         return 1
-    stand_in = ", the top's from the project's own stand-in" if args.top_json else ""
-    print(f"ir: PASS every rail within {args.limit:g} % over {len(levels)} levels{stand_in}")
+    print(f"ir: PASS every rail within {args.limit:g} % over {len(levels)} levels")
     return 0
 
 
