@@ -416,3 +416,4 @@ ci:
 	$(MAKE) ABSTRACT_SOURCE=2_place check-floorplan
 
 include mk/checks.mk
+include mk/eco.mk

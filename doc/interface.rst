@@ -15,6 +15,22 @@ the rising clock edge. A port that has raised valid keeps valid and its data
 unchanged until the transfer, except when its domain is reset. Every data port of
 both levels is registered at the port.
 
+Revisions
+---------
+
+The engine is built in a base revision and an ECO revision. Ports, widths
+and the address map are the same in both. The ECO revision of the top holds
+the ECO 1 partition in all four places.
+
+========  ===========  =======================================================
+Change    Level        ECO revision
+========  ===========  =======================================================
+ECO 1     partition    table-bank priority alternates after each conflict
+ECO 2     top          atom energy saturates at 16 bits and sets STATUS[4]
+========  ===========  =======================================================
+
+Where this document names no revision, the text holds for both.
+
 Top-level ports
 ---------------
 
@@ -140,6 +156,20 @@ anywhere and no sweep runs. A record held by the dispatcher after a drain comman
 does not count. The neighbor overflow bit is the OR of the four partitions'
 flags, and writing 1 to it clears all four. A record accepted counts in
 NBR_COUNT whether it is kept or dropped.
+
+The energy overflow bit (STATUS[4]) exists in the ECO 2 revision only. It
+is set by every atom whose raw energy e_raw lies outside −32768 to 32767,
+that is, whenever saturation changes the atom's energy. An e_raw of exactly
+−32768 or 32767 does not set it. The bit is set at the clock edge at which
+the fitting network puts out the saturated energy, which is 3 cycles before
+ATOM_COUNT counts the atom and 4 cycles before the energy reaches
+ENERGY_RUN. It stays set until you write 1 to it, or until a core reset. A
+write of 1 clears it one core cycle after the register block takes the
+write, which is well before the write completes on the bus. If an atom
+sets the bit at the same edge at which a write clears it, the bit stays 1,
+so no overflow is lost. Writing 0 to the bit, a fabric reset, the drain
+and the clear sweep leave it unchanged. In the base revision the bit reads
+0 and writes to it are ignored.
 
 Tables and weights
 ~~~~~~~~~~~~~~~~~~
@@ -285,11 +315,32 @@ Where requests meet
 ================================  ================================================================
 Case                              Outcome
 ================================  ================================================================
-Two lanes request one table bank  Lane 0 wins. The other lane holds its request and channel and
-in one cycle                      is served in the next cycle, one cycle late. The ECO 1
-                                  revision alternates the priority after each conflict, so that
-                                  the losing lane wins the next one. Results are the same either
-                                  way.
+Two lanes request one table       Base revision: lane 0 wins. ECO 1 revision: a
+bank in one cycle                 priority register in each partition names the
+                                  leading lane. It resets to lane 0 with the core
+                                  domain and changes only in a cycle with a
+                                  conflict, to the lane that lost it, so the lanes
+                                  alternate and the loser of one conflict wins
+                                  the next. In both revisions the losing lane
+                                  sees its grant low, holds its request, bank,
+                                  address and channel, and asks again in the next
+                                  cycle. The bank reads the winner's address.
+                                  Results are the same in both revisions.
+Three lanes (LANES = 3) and       ECO 1 revision: the priority rotates. After a
+one table bank                    conflict that lane w won, lane w + 1 (mod 3)
+                                  leads, then lane w + 2, then lane w. A lane
+                                  waits at most two conflicts. Lanes that ask for
+                                  different banks all win and leave the priority
+                                  unchanged. With one lane no conflict occurs.
+Atom energy outside 16 bits       Base revision: e_atom wraps to 16 bits and no
+                                  flag is set. ECO 2 revision: e_atom is 32767
+                                  above the range and −32768 below it, and
+                                  STATUS[4] is set. ENERGY_RUN adds the
+                                  saturated value and still wraps at 32 bits.
+                                  Atoms within the range give the same results
+                                  in both revisions.
+Energy overflow at the edge       The bit stays 1. The write clears only
+that a STATUS[4] write clears     overflows set at earlier edges.
 Two pair records for one atom     Both are added. The accumulator reads, adds and writes back,
 close together                    and a record that finds the same entry still in the pipeline
                                   takes the pending sum (same-atom bypass). The order is free
