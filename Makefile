@@ -417,3 +417,4 @@ ci:
 
 include mk/checks.mk
 include mk/eco.mk
+include mk/views.mk

@@ -1,115 +1,346 @@
-Integration notes
-=================
+Logrunner-NNP integration notes
+===============================
 
-Logrunner-NNP is delivered as one hard block, ``nnp_engine``, with its four
-``nnp_partition`` instances already placed inside. You place it as an L around
-the tile's mesh router, which fills the block's northeast notch. The ports, the
-registers and the drain protocol are in "Logrunner-NNP interfaces", and the sizes
-and budgets in "Logrunner-NNP specification".
+Logrunner-NNP is delivered to the tile as one hard block, ``nnp_engine``, with
+its four ``nnp_partition`` instances placed and routed inside it. The block is
+an L around the tile's mesh router, which fills the notch at its northeast
+corner. The ports, registers and the drain protocol are given in
+"Logrunner-NNP interfaces", and the function, budgets and floorplan in
+"Logrunner-NNP specification".
 
-Views
------
+Coordinates are in µm from the block's southwest corner, with the block in R0.
+Figures of the top's layout come from engine-route 12 and are marked so. The
+top is being laid out again with ``u_part3`` in R0, and those figures will be
+updated from that layout. Figures of the partition come from partition-route 5.
 
-The hand-off views of both levels, in the base and the ECO revisions, are built
-by the repository's Makefile:
-
-=========  ===================================================================
-View       Contents
-=========  ===================================================================
-GDS        merged layout of the top with the partitions
-LEF        abstract with the L outline, pins on M5 to M7, and M7 supply straps
-Liberty    timing view per corner (SS for setup, SS and FF for hold)
-netlist    routed Verilog netlist, with the partitions as instances
-SPEF       extracted parasitics per corner, one file per level
-SDC        constraints of the ``func`` and ``shift`` modes
-=========  ===================================================================
-
-The SRAM timing views are typical-only, so every timing figure that passes
-through a macro is an estimate.
-
-Outline and pins
-----------------
-
-The outline is measured but not yet a target, because RTL freeze is not yet
-declared. In the latest placement of the block it is a 536.976 × 406.080 µm
-bounding box with a 94.608 × 203.040 µm notch at the northeast corner, 198,846 µm²
-in all. The inner corner lies at (442.368, 203.040) µm from the southwest corner
-of the block. Expect the outline to change with the partition size until the
-freeze.
-
-================================  ===========================================  =====
-Edge                              Ports                                        Pins
-================================  ===========================================  =====
-notch, south edge, at the inner   ``nbr_*``, ``core_clk``, ``core_rst_n``      68
-corner
-notch, west edge, at the inner    ``force_*``                                  82
-corner
-west edge, southern half          ``ahb_*``, ``fab_clk``, ``fab_rst_n``        92
-south edge, middle                ``scan_*``                                   35
-================================  ===========================================  =====
-
-The neighbor pins are on M5 and the force pins on M6, starting 4 µm from the
-inner corner at a pitch of 0.576 µm. Place the builder against the notch's south
-edge, since ``nbr_*`` has only 375 ps of input delay. ``force_*`` allows 470 ps
-to the integrator across the tile.
-
-Throughput
-----------
-
-The block takes one record per cycle while the atoms average about 52 neighbors
-or more. The fitting network serves one atom per partition in a pass of 208
-cycles, so with N neighbors per atom below that the block takes about 4N records
-per 208 cycles (about 769 per 1,000 cycles at 40 neighbors). In the engine
-testbench at commit 6872e79, the workload run (64-neighbor atoms) took 968.6
-records per 1,000 cycles, or 927.9 with its drain, and the small_atoms run
-(52-neighbor atoms) 970.3. In the latency run a single record sent into an empty
-block reached its first force record 297 to 300 cycles after acceptance, with
-the drain written behind it.
-
-Clocks and resets
+Outline and notch
 -----------------
 
-``core_clk`` (937 ps) must be the clock that paces the builder, and ``fab_clk``
-(2.5 ns) the AHB-Lite clock. The two are asynchronous to each other, and the
-block synchronizes every crossing itself. Both clocks must run while their reset
-is asserted, because each reset is synchronized and then applied synchronously.
-``core_rst_n`` and ``fab_rst_n`` can be asserted asynchronously and released
-independently. A core reset clears the accumulator in 128 cycles, during which
-every AHB-Lite access gets ERROR. After a fabric reset the first access is
-served, even one that starts in the cycle the reset releases. The block's own clock trees are built and
-frozen, so you balance only to the clock pins.
+The block's bounding rectangle is 544.320 × 410.400 µm. The notch takes the
+northeast corner from the inner corner at (446.688, 205.200) to the corner of
+the rectangle, 97.632 × 205.200 µm, so the L covers 203,354.8 µm². The notch
+holds none of the block's cells, wires or vias.
 
-For scan, drive both clocks at 100 MHz with ``scan_en`` at 1. There are 16 core
-chains and one fabric chain.
+The kit's technology LEF has no OVERLAP layer, so the abstract gives the
+bounding rectangle as its size and draws the L with its obstructions, which
+leave the notch open on every layer. You must therefore place the mesh router
+in the notch with the overlap of the two bounding rectangles allowed. In the
+GDS the die-area layer (235/0) also covers the whole rectangle.
+
+Inside the L, the partitions (214.272 × 203.040 µm each) stand in two columns
+either side of a spine of top-level logic 11.664 µm wide. The corner region
+under the notch holds the rest of the top's logic and its five SRAMs.
+
+========  ===================  ===========  ===========================
+Instance  Origin (µm)          Orientation  Pin edge faces
+========  ===================  ===========  ===========================
+u_part0   (6.480, 205.200)     R0           the spine
+u_part1   (232.416, 205.200)   MY           the spine
+u_part2   (6.480, 2.160)       R0           the spine
+u_part3   (232.416, 2.160)     R0           the corner region
+========  ===================  ===========  ===========================
+
+The origins are those of engine-route 12.
+
+Pins
+----
+
+The block has 277 signal pins, each a single shape on the die edge or on an
+edge of the notch. Positions are pin centers (engine-route 12).
+
+==================  ========================================  =====  ===============================  ====
+Edge                Ports                                     Layer  Position (µm)                    Pins
+==================  ========================================  =====  ===============================  ====
+notch, south edge   core_clk, core_rst_n, nbr_valid,          M5     y = 204.700, x = 447.708 to      68
+                    nbr_ready, nbr_data[63:0]                        488.124
+notch, west edge    force_valid, force_ready,                 M6     x = 446.188, y = 209.232 to      82
+                    force_data[79:0]                                 255.888
+west                ahb_* (90), fab_clk, fab_rst_n            M6     x = 0, y = 12.240 to 184.272     92
+south               scan_en, scan_in[16:0], scan_out[16:0]    M7     y = 0, x = 192.592 to 272.336    35
+==================  ========================================  =====  ===============================  ====
+
+The pins on the notch edges lie 0.5 µm inside the L. ``core_clk`` and
+``core_rst_n`` sit next to the inner corner, and the neighbor and force pins
+start 4 µm from it, 0.576 µm apart. The abstract opens a channel on each one's
+layer from the pin to the notch edge, one spacing wider than the pin on either
+side, so that your router reaches them from the notch.
+
+Place the builder against the notch's south edge and the integrator beside
+its west edge, since the port budgets below leave them little wire.
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS pairs every 10.8 µm over
-the whole L. Connect your grid to them from M8. Inside, the M7 straps feed M6
-straps that cross each partition and join the partitions' M5 strap pins by vias,
-so you make no connection to the partitions yourself. The block is allowed 3% of
-the supply as static IR drop per rail, measured from its M7 pins, so your grid's
-drop comes on top.
+The supply pins are the block's M7 straps, 0.288 µm wide, as VSS and VDD pairs
+every 10.8 µm over the whole L (VSS at x = 3.516 + 10.8·n, VDD 0.384 µm east of
+it), with one more pair at the east edge (VSS at 540.816, VDD at 541.200).
+West of the inner corner they run from y = 2.151 to 408.249, and east of it to
+205.128. Connect your grid to them from M8. Inside, the M7 straps feed M6
+straps that join every partition's M5 supply pins by vias, so you make no
+connection to the partitions yourself.
 
-Obligations of the builder and the host
----------------------------------------
+The static IR-drop limit is 3% of the supply per rail, from the block's M7 pins
+to every cell, and the two levels share it:
 
-The builder must:
+=====================================  =====  ======  ======  =====================================
+Path                                   Share  VDD     VSS     Measured on
+=====================================  =====  ======  ======  =====================================
+partition, M5 pins to its cells        1.2%   0.913%  0.718%  partition-route 5, sign-off
+top, M7 pins to the partition pins     1.8%   1.518%  1.529%  engine-route 12, static check with
+and to its own cells                                          the workload's activity
+both levels                            3%     2.432%  2.247%
+=====================================  =====  ======  ======  =====================================
 
-* send the records of an atom together, all with the same i, and close the
-  atom with ``last``,
-* offer no record of a new frame until the host's drain write has completed.
+The drop in your grid down to the M7 pins is outside these 3%, so you must
+budget it on your side.
 
-The host must:
+For the grid, each partition draws 67.2 mW with its eight SRAMs (its sign-off,
+at the typical corner), the top's own cells 31.6 mW at the workload's activity
+(engine-route 12), and the top's five SRAMs about 1.5 mW each. That is about
+308 mW, or 0.49 A at 0.63 V. Every SRAM has a typical-only timing view, so
+these figures are estimates.
+
+Clocks
+------
+
+==========  ===============================  ============  =============  ===========================
+Clock       Entry                            Period, func  Period, shift  Domain
+==========  ===============================  ============  =============  ===========================
+core_clk    notch, south edge, M5,           937 ps        10 ns          everything but the
+            x = 447.708                                                   AHB-Lite slave
+fab_clk     west edge, M6, y = 153.168       2.5 ns        10 ns          AHB-Lite slave and its
+                                                                          half of the bridge
+==========  ===============================  ============  =============  ===========================
+
+The two clocks are asynchronous to each other, and the block synchronizes
+every crossing itself. Its clock trees are built and frozen, so you balance
+your tree to the clock pins. The block's insertion delay is the clock tree
+path of each clock pin in its Liberty views. At an input transition of 20 ps
+it reads (engine-route 12):
+
+==========  ================  ================  ================
+Clock       SS                TT                FF
+==========  ================  ================  ================
+core_clk    440.8 to 562.8    345.7 to 426.1    289.9 to 355.4
+fab_clk     54.6 to 68.4      41.8 to 51.5      34.3 to 41.8
+==========  ================  ================  ================
+
+Values are in ps, shortest to longest path.
+
+Port budgets
+------------
+
+Every data port is registered inside the block. The delays below are the
+outside share of each path, which your logic and wire must meet. They count
+from the clock's arrival at a reference register near the mean arrival of the
+block's registers, so the block's insertion delay does not enter them. Both
+clocks carry 30 ps of setup and 8 ps of hold uncertainty, and every minimum
+delay is 0.
+
+====================================================  ========  ================================
+Ports                                                 Clock     Maximum delay outside
+====================================================  ========  ================================
+nbr_valid, nbr_data in, nbr_ready out                 core_clk  375 ps
+force_ready in, force_valid, force_data out           core_clk  470 ps
+ahb_* in and out                                      fab_clk   1.0 ns
+scan_in[15:0], scan_out[15:0]                         core_clk  half the period, 468.5 ps in func
+                                                                and 5 ns in shift
+scan_in[16], scan_out[16]                             fab_clk   half the period, 1.25 ns in func
+                                                                and 5 ns in shift
+====================================================  ========  ================================
+
+The constraints assume a BUFx2_ASAP7_75t_R driving each input and 4 fF on each
+output. The reference registers of engine-route 12 are
+``u_accum.g_bank[1].s2_sum[33]`` for ``core_clk`` and ``u_ahb.bus_addr[3]`` for
+``fab_clk``. Their names change with each layout, and the SDC views name the
+current ones.
+
+The constraints hold these exceptions:
+
+==================================  ==================================================
+Paths                               Constraint
+==================================  ==================================================
+core_rst_n, fab_rst_n to their      at most 937 ps, clock latency ignored, no hold
+synchronizers                       check
+bridge request and its fields into  at most 937 ps, clock latency ignored, no hold
+core_clk, acknowledge and response  check
+into fab_clk
+setup to scan_out                   checked in the shift mode only
+scan_en                             0 in the func mode, 1 in the shift mode
+==================================  ==================================================
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each passes a
+two-flop synchronizer in its own domain and then acts synchronously, so its
+clock must run while it is asserted, and assertion and release each take two
+edges. You can assert and release the two independently.
+
+A core reset clears every core register of the top and the four partitions,
+and with them every record and force in flight. ``nbr_ready`` and
+``force_valid`` fall at the fourth ``core_clk`` edge after ``core_rst_n`` falls.
+After the release the block clears its accumulator in 128 cycles with
+``nbr_ready`` low, and CTRL.enable stays 0 until the host sets it. Every AHB-Lite
+access gets ERROR until the clear ends, and a request in the bridge when the
+reset asserts ends with ERROR. The tables and weights in the SRAMs are kept.
+
+A fabric reset resets the AHB-Lite slave and its half of the bridge.
+``ahb_hreadyout`` is 1 and ``ahb_hrdata`` and ``ahb_hresp`` are 0 during it. The
+core domain goes on with records, forces and the drain, and a write that it had
+already accepted takes effect. The first access after the release is served,
+even one taken in the cycle the reset releases.
+
+Scan
+----
+
+Every functional register is on one of 17 chains, which share ``scan_en``. To
+shift, hold ``scan_en`` at 1 and run both clocks at 10 ns. Capture uses the
+func constraints with ``scan_en`` at 0. Every clock gate opens while
+``scan_en`` is 1.
+
+=====  ===========================  ========  =====  =======
+Chain  Ports                        Clock     Flops  Inverts
+=====  ===========================  ========  =====  =======
+0      scan_in[0], scan_out[0]      core_clk  5,433  yes
+1–15   scan_in[n], scan_out[n]      core_clk  5,434  no
+16     scan_in[16], scan_out[16]    fab_clk   113    yes
+=====  ===========================  ========  =====  =======
+
+Each core chain runs through a segment of the top's registers and then one
+partition chain, and chains 4p to 4p + 3 end in ``u_part``\ *p*. A chain that
+inverts returns the complement of what was shifted in. A full load takes 5,434
+shift cycles, 54.3 µs at 10 ns. The chains were traced on the routed netlists
+of engine-route 12 and partition-route 5.
+
+Keep-outs
+---------
+
+The block routes on M1 to M7, and its abstract obstructs M1 to M7 and the
+threshold-voltage layers over the whole L. Route your nets over the block on
+M8 and M9 only, and place none of your cells inside the L. The notch is open
+on every layer. Inside, the top's nets cross the partitions on M6 and M7, and
+the partitions route on M1 to M5.
+
+Revisions
+---------
+
+The block comes in a base and an ECO revision. The ECO revision carries two
+functional changes taken after netlist freeze:
+
+======  =========  ==================================================================
+Change  Level      Effect
+======  =========  ==================================================================
+ECO 1   partition  After a table-bank conflict the lane priority alternates, so the
+                   losing lane wins the next conflict. Results are the same.
+ECO 2   top        The atom energy saturates to 16 bits instead of wrapping, and
+                   STATUS[4] (energy overflow) is set when the saturation changes a
+                   value. In the base revision STATUS[4] reads 0.
+======  =========  ==================================================================
+
+Each change sits in a room that the base floorplan reserves for it
+("Logrunner-NNP specification", section Room for the late changes), so the
+outline, the pins and the supply straps are meant to stay as in the base. The
+netlists, parasitics, timing views and GDS differ. Compare the sizes and pins
+that the checks of ``make views`` print for both revisions before you take the
+ECO views.
+
+Every figure in this document comes from the base revision. The partition's
+base layout passes sign-off. The top's base layout passes DRC, LVS and timing
+in sign-off, with one slew pin at 0.356 ns against 0.32 ns over ``u_part3``.
+Sign-off does not run power and IR drop at the top, and the static check above
+stands in for it there.
+
+Views
+-----
+
+``make views`` writes the views of both levels in both revisions into
+``build/views/LEVEL/REVISION/``, with LEVEL ``nnp_partition`` or ``nnp_engine``
+and REVISION ``base`` or ``eco``. ``make views-base`` writes the base revision
+alone. Until the ECO layouts exist, ``make views`` stops at the ECO revision
+and names the layout file it lacks. The base views take about four minutes on
+two threads.
+
+=========  ===========================================  ===================================
+View       Files                                        Contents
+=========  ===========================================  ===================================
+GDS        LEVEL.gds                                    routed layout with the cells merged
+LEF        LEVEL.lef                                    abstract
+Liberty    LEVEL_slow.lib, LEVEL_typical.lib,           timing view at SS (0.63 V, 100 °C),
+           LEVEL_fast.lib                               TT (0.70 V, 25 °C), FF (0.77 V, 0 °C)
+netlist    LEVEL.v                                      routed netlist
+SPEF       LEVEL_slow.spef, LEVEL_typical.spef,         parasitics of the level's own nets
+           LEVEL_fast.spef
+SDC        LEVEL_func.sdc, LEVEL_shift.sdc              constraints of each mode
+=========  ===========================================  ===================================
+
+Every view is written from the routed database of its level and revision.
+Note the following when you use them:
+
+* The top's GDS holds the partitions' layouts. The SRAM cells in it are empty,
+  since the platform has no layout for them, and no density fill has been
+  added, since the platform has no fill rules.
+* The netlist leaves out fillers and taps. The top's netlist has the
+  partitions as ``nnp_partition`` instances, whose netlist is the partition's
+  view of the same revision.
+* Each Liberty view is written in a session with its corner alone. It times
+  every path at the functional clocks with ``scan_en`` free, so one view
+  serves both modes, and it assumes no input driver. The top's view rests on
+  the partition's view of the same revision.
+* ASAP7 has one set of RC rules, so the three SPEF files are extractions with
+  the same rules and agree to within rounding. The top's SPEF holds its own
+  nets. For flat analysis, read the partition's SPEF under each of
+  ``u_part0`` to ``u_part3``.
+* The SDC views are the project's constraints read on the routed database in
+  each mode and written out with every value resolved. Clocks are propagated,
+  port delays name their reference register, and no file is sourced. They
+  carry no comments, so the reasons for the exceptions are those given above.
+* The partition's abstract obstructs M1 to M5 over its whole outline, has its
+  502 signal pins on M4 on its east edge in R0, and has its supply pins on M5
+  straps, 0.12 µm wide, as pairs every 5.4 µm. Its ports take 562.2 ps (60% of
+  the period) outside, from the reference register
+  ``u_ingress.g_entry[58].stored[40]`` (partition-route 5).
+
+``make views`` checks each level and revision before it ends. Every view must
+exist and be non-empty, each Liberty view must read in OpenSTA with every port
+of the netlist, each SDC must source nothing and read back on the netlist
+without a message, and the abstract must read in OpenROAD with one pin for
+each port, VDD and VSS, and no obstruction above its highest pin layer.
+
+These make variables point the views elsewhere:
+
+=========================  ==========================  ================================
+Variable                   Default                     Meaning
+=========================  ==========================  ================================
+``BASE_PARTITION_LAYOUT``  ``build/partition``         routed partition, base
+``BASE_ENGINE_LAYOUT``     ``build/engine``            routed top, base
+``ECO_PARTITION_LAYOUT``   ``build/eco/partition``     routed partition, ECO
+``ECO_ENGINE_LAYOUT``      ``build/eco/engine``        routed top, ECO
+``VIEWS_DIR``              ``build/views``             where the views are written
+=========================  ==========================  ================================
+
+Traffic and obligations
+-----------------------
+
+The block takes one record per cycle while atoms average about 52 neighbors or
+more. The fitting network serves one atom per partition in a pass of 208
+cycles, so with fewer neighbors N per atom the block takes about 4N records per
+208 cycles (about 769 per 1,000 cycles at 40 neighbors). In the engine
+testbench the workload run (64 neighbors per atom) took 968.6 records per
+1,000 cycles, or 927.9 with its drain, and the small_atoms run (52 neighbors
+per atom) 970.3.
+
+The builder must send the records of an atom together, all with the same i,
+close the atom with ``last``, and offer no record of a new frame until the
+host's drain write has completed. The host must:
 
 * write CTRL.drain only after the frame's last record has been accepted, and
   tell the builder when that write has completed,
-* read a frame's energy from ENERGY_FRAME after the drain, before the next
+* read a frame's energy from ENERGY_FRAME after its drain, before the next
   drain starts,
 * load tables, weights and CUTOFF only with CTRL.enable at 0 and STATUS.idle at
   1, and write each 64-bit word low half first,
 * set CTRL.enable after a core reset, once an access returns OKAY.
 
-The integrator must take the 512 force records of each drain, and may stall them
-with ``force_ready``.
+The integrator must take the 512 force records of each drain and may stall
+them with ``force_ready``.
