@@ -690,11 +690,14 @@ under the notch:
 
    north   P0 (u_part0, R0) | spine | P1 (u_part1, MY) | notch (mesh router)
                                                        + inner corner
-   south   P2 (u_part2, R0) | spine | P3 (u_part3, MY) | corner region
+   south   P2 (u_part2, R0) | spine | P3 (u_part3, R0) | corner region
 
-All four partitions face the spine with their pin edges. The spine holds the
-top's registers that face the partition ports, the repeaters on the long nets,
-and at its south end the AHB-Lite slave. The corner region holds the
+P0, P1 and P2 face the spine with their pin edges, and P3 faces the corner
+region. The spine holds the top's registers that face the ports of P0, P1 and
+P2, the repeaters on the long nets, and at its south end the AHB-Lite slave.
+P3's link registers stand at the corner region's west edge. P3 was first
+placed MY like P1, and then all of its links crossed P3 itself on M6 between
+the spine and the corner region, where its partner logic stands. The corner region holds the
 dispatcher, the fitting network and its weight macro, the force accumulator and
 its four macros, the control registers and the core half of the bridge. It is
 as high as a partition, and wide enough to hold the top's synthesized cell area,
@@ -729,7 +732,10 @@ partition outline and will change with it until RTL freeze.
 The spine is as wide as the limit allows because of the port registers. In the
 placement runs 1,616 registers that face exactly one partition pin are held at
 their pins and legalized into the spine. The traffic between the spine and the
-corner region crosses P3 on M6 and M7. The top drives the data that every
+corner region crosses P3 on M6 and M7. Global routing gets half the M6 tracks
+over the partitions, so that these wires spread over the partition's height
+instead of packing onto adjacent tracks, where their coupling broke the slew
+limit (run record "Engine clock trees and routing"). The top drives the data that every
 partition receives alike (the record data and the load bus) from one source into
 per-partition registers in the spine. The gradient cannot be shared, because the
 descriptor-to-gradient budget needs the four partitions' gradients at once.
@@ -776,7 +782,8 @@ partition  M1 and M2 rails on every row, M5 straps of 0.12 µm as VDD and VSS pa
            they join. The M5 straps are the partition's supply pins.
 top        the same rails and M5 straps in its own rows, M6 straps of 0.288 µm as pairs
            every 10.8 µm and M7 straps of 0.288 µm as pairs every 10.8 µm over the whole
-           L, and one more M5 and M7 pair at the core's east edge. The M6 straps cross
+           L, one more M5 and M7 pair at the core's east edge, and three more M6 pairs
+           1.08 µm apart across the middle of each partition row. The M6 straps cross
            every partition M5 strap and join it by vias. The M7 straps are the top's
            supply pins.
 =========  =============================================================================
@@ -795,7 +802,16 @@ engine, about 126 mA at 0.63 V before the standard cells. The M6 pitch of
 above. The regular pitch left the last M5 pair 4.9 µm and the last M7 pair
 about 9 µm short of the core's east edge, where the first IR run read 15 mV in
 the corner region, so one more pair of each closes that edge
-(``runs/engine-ir.rst``).
+(run record "Engine static IR drop").
+
+The sign-off's drop analysis takes a partition's current in at the middle of
+each of its M5 supply pins, and an SRAM's at the middle of each M4 supply
+stripe. On the regular grid those points lay up to 4.3 µm of M5 from the
+nearest via, and the top read 3.5% at the middle of P3. The three M6 pairs
+across each partition row's middle bring a via within 0.6 µm of every such
+point. Each accumulator bank is placed so that two VDD and two VSS M5 straps
+cross it, which halved the drop of the two outer banks, since one pair had
+crossed each of them.
 
 Clock tree
 ~~~~~~~~~~

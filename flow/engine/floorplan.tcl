@@ -83,13 +83,16 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um" $die_width $die_height \
   [expr {$die_width - $corner_x}] [expr {$die_height - $north_row}]]
 
-# Place the partitions, the east column mirrored so that every pin edge
-# faces the spine
+# Place the partitions. The west column and u_part1 face the spine with
+# their pin edges. u_part3 faces the corner region instead, where the
+# dispatcher, the fitting network, the force accumulator and the control
+# registers that it talks to all stand, so that none of its links cross a
+# partition.
 set partition_places [list \
   [list $west_column $north_row R0] \
   [list $east_column $north_row MY] \
   [list $west_column $south_row R0] \
-  [list $east_column $south_row MY]]
+  [list $east_column $south_row R0]]
 foreach partition $partitions place $partition_places {
   lassign $place x y orientation
   place_macro -macro_name [$partition getName] -location [list $x $y] -orientation $orientation -exact
@@ -107,12 +110,30 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 # Place the accumulator banks in facing pairs below the port registers at the
 # inner corner, and the weight memory below them with its pins towards the
-# spine.
+# spine. The weight memory stands 20 um in from u_part3's pin edge, which
+# leaves room for that partition's link registers.
 proc snap_y {value} { expr {floor($value / 2.16 + 1e-9) * 2.16} }
 proc snap_x {value} { expr {floor($value / 0.432 + 1e-9) * 0.432} }
 set port_region_height 40.0
 set bank_y [snap_y [expr {$north_row - $port_region_height - $bank_height}]]
-set bank_x [snap_x [expr {$corner_x + ($corner_width - $bank_span) / 2}]]
+set strap_allowance 8.1
+set bank_back_gap 8.0
+set bank_x [snap_x [expr {$corner_x + ($corner_width - $bank_span - $strap_allowance) / 2}]]
+
+# Move each bank right until two VDD and two VSS M5 straps of the top's grid
+# cross it, 0.3 um or more inside its edges. The straps start every 5.4 um
+# from 2.46 um, so each move takes 2.7 um on average, which the centering
+# allows for. With one pair over the outer banks, the static drop there was
+# twice that of the inner ones.
+proc strap_aligned {x} {
+  while {1} {
+    set ahead [expr {fmod(2.46 - $x + 5400.0, 5.4)}]
+    if {$ahead >= 0.32 && $ahead <= 2.33} {
+      return $x
+    }
+    set x [expr {$x + 0.432}]
+  }
+}
 
 # The R0 banks stand 16 nm off the site grid, so that no M3 or M5 track
 # crosses their pins, as at the mirrored banks. With a track there, the
@@ -120,16 +141,18 @@ set bank_x [snap_x [expr {$corner_x + ($corner_width - $bank_span) / 2}]]
 # the banks' supply stripes.
 set track_shift 0.016
 set bank_places {}
+set x [strap_aligned $bank_x]
 foreach pair {0 1} {
-  set x [snap_x [expr {$bank_x + $pair * (2 * $bank_width + $bank_pair_channel + $bank_pair_gap)}]]
   lappend bank_places [list $x $bank_y MY]
-  lappend bank_places [list [expr {[snap_x [expr {$x + $bank_width + $bank_pair_channel}]] + $track_shift}] $bank_y R0]
+  set x [strap_aligned [snap_x [expr {$x + $bank_width + $bank_pair_channel}]]]
+  lappend bank_places [list [expr {$x + $track_shift}] $bank_y R0]
+  set x [strap_aligned [snap_x [expr {$x + $bank_width + $bank_back_gap}]]]
 }
 foreach bank $accumulators place $bank_places {
   lassign $place x y orientation
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation -exact
 }
-set weight_x [snap_x [expr {$corner_x + 12.0}]]
+set weight_x [snap_x [expr {$corner_x + 20.0}]]
 set weight_y [snap_y [expr {$south_row + 0.4 * $partition_height}]]
 place_macro -macro_name [[lindex $weights 0] getName] -location [list $weight_x $weight_y] -orientation R0 -exact
 foreach inst [concat $accumulators $weights] {

@@ -19,6 +19,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 source $::env(FLOW_DIR)/engine/edge_strips.tcl
 
+# Halve the M6 capacity over the partitions. The wires between the spine and
+# the corner region cross u_part3 on M6 for over 200 um, and packed on
+# adjacent tracks their coupling alone broke the slew limit. With half the
+# tracks the global router spreads them over the partition's height.
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[[$instance getMaster] getName] eq "nnp_partition"} {
+    set box [$instance getBBox]
+    set_global_routing_region_adjustment \
+      [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
+      -layer M6 -adjustment 0.5
+  }
+}
+
 # Route globally and keep the congestion map
 global_route -congestion_iterations 100 \
   -congestion_report_file $::env(RESULTS)/reports/5_grt.congestion.rpt
