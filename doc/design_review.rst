@@ -110,8 +110,11 @@ routing".
      - minor
      - The specification says so and counts about 3% of the rate as lost to
        conflicts.
-     - ``+test=conflict``, ``+test=workload``
-     - fixed, passes (bench, 6872e79)
+     - ``+test=workload``; the bank monitor on ``+test=bank0`` and
+       ``+test=edge`` (about 500 conflicts per partition); the ``conflict``
+       case itself produces no conflict
+     - fixed, passes; the monitor on ``+test=conflict`` fails for want of a
+       conflict (listed)
    * - 11
      - Counting the drain in the rate puts a 512-atom frame at about 945 per
        1,000 cycles.

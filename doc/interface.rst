@@ -379,4 +379,13 @@ First access after a reset ends   After a fabric reset the first access is answe
                                   clear sweep ends.
 High half written without its     The staged value (or 0 after reset) is written as the low half.
 low half
+High half of a weight word after  Weights and tables have separate staging registers. A weight
+a low half of a table word, or    word takes the weight low half staged last, and a table word
+the reverse                       the table low half staged last, whatever was written between.
+CTRL write with the drain bit     The drain bit has no effect, and the write sets enable and the
+set while a drain runs            table select as any CTRL write does.
+Drain written with CTRL.enable    The drain waits for the open atom. Its remaining records are
+low while an atom is open         taken only once CTRL.enable is set again, so CTRL.drain reads
+                                  1 and no sweep starts until then. Clear CTRL.enable only after
+                                  the frame's last record has been accepted.
 ================================  ================================================================

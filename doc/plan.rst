@@ -933,8 +933,15 @@ scan input of a chain. The layout flow times them at the core period in the
 ``func`` mode. They belong to the ``shift`` mode, and the ``func`` constraints
 do not yet exclude them.
 
-These cases have no bench run yet: a drain written while a drain runs, a drain
-with CTRL.enable at 0, a high-half write without its low half, and an energy
-overflow. The ``latency`` run accepts records in the very cycle the drain bit
-is set and the cycle after, and checks that the next new-atom record is held
-until the sweep ends.
+A drain written while a drain runs is checked in the ``multiframe`` run, a
+drain with CTRL.enable at 0 in ``tiny``, high-half writes without their low
+half (tables and weights, also right after a reset) in ``busy_access``, and
+atom energies that leave 16 bits in both directions, from the ``energy``
+case, in ``edge``. The ``latency`` run accepts records in the very cycle the
+drain bit is set and the cycle after, and checks that the next new-atom
+record is held until the sweep ends. A bank monitor on each partition's
+crossbar checks lane 0's priority in the ``bank0`` and ``edge`` runs, and the
+crossbar's own bench forces conflicts directly. No bench run covers a CTRL
+write during a drain, a drain written with CTRL.enable at 0 while an atom is
+open, or ENERGY_RUN's wrap at 32 bits, which needs more than 65,536
+full-scale atoms.

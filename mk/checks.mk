@@ -34,6 +34,26 @@ xcheck-partition xcheck-engine: xcheck-%:
 	  --timeout 600 --logs $(CB)/xcheck \
 	  --simulator "$(call check_sim,$*_xcheck_tb,$(xcheck_files_$*) tests/xcheck/$*_xcheck_tb.sv)"
 
+# Table-bank arbitration: a monitor on each partition's crossbar inside the
+# engine bench, and the crossbar alone with directed and random conflicts.
+# BENCH_ROOT points at another source tree, such as the ECO revision's.
+BENCH_ROOT ?= .
+BANK_RUNS ?= bank0 edge conflict
+bank_bench_files = $(addprefix $(BENCH_ROOT)/,$(shell $(PYTHON) -c 'import json; print(*json.load(open("$(BENCH_ROOT)/designs/nnp_engine.json"))["files"])') \
+  $(addprefix sim/macros/,$(notdir $(MACRO_MODELS))) tb/nnp_engine_tb.sv tb/nnp_engine_bank_tb.sv) $(ICG_MODEL)
+
+.PHONY: bench-banks
+bench-banks:
+	@mkdir -p $(CB)/banks
+	@status=0; \
+	$(pinned) $(PYTHON) scripts/run_sim.py bank-xbar --pass-line "BENCH PASS" --timeout 300 --logs $(CB)/banks \
+	  --simulator "$(call check_sim,bank_xbar_tb,$(BENCH_ROOT)/rtl/partition/bank_xbar.sv $(BENCH_ROOT)/tb/bank_xbar_tb.sv)" || status=1; \
+	for run in $(BANK_RUNS); do \
+	  $(pinned) $(PYTHON) scripts/run_sim.py bank-monitor-$$run --pass-line "BENCH PASS" --timeout 600 --logs $(CB)/banks \
+	    --simulator "$(call check_sim,nnp_engine_bank_tb,$(bank_bench_files) +test=$$run +cases=$(BENCH_ROOT)/tests/cases)" || status=1; \
+	done; \
+	exit $$status
+
 # Netlists and placement parasitics of the placed levels. They are written
 # afresh on each run and never rebuild the layout.
 .PHONY: check-netlists check-parasitics
@@ -126,4 +146,4 @@ layout-figures:
 	$(PYTHON) scripts/layout_figures.py --level nnp_partition $(PB)/2_place.def --level nnp_engine $(EB)/2_place.def --max-slvt 25
 
 .PHONY: own-checks
-own-checks: xcheck scan flat-timing ir-total layout-figures
+own-checks: xcheck bench-banks scan flat-timing ir-total layout-figures

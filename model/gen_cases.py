@@ -434,6 +434,128 @@ def case_single(rnd):
     return nm.RC2_DEFAULT, [atom_records(5, [(6, random_vector(rnd, RC / 16, RC, inside(nm.RC2_DEFAULT)))])]
 
 
+# Energy overflow. The network follows x_0, the radial sum of channel 0, which grows with the number and
+# closeness of the neighbors: units 0-4 ramp up with it and units 5-9 ramp down, and w3 weights them +127
+# and -128, so that e_raw runs from about -60,000 to +103,000 over the atoms. Units 14 and 15 follow two
+# directional sums at w3 = 32 and 1 and fill in the low bits, so that a search over the neighbor vectors
+# lands an atom on an exact e_raw such as 32768. Neighbors stay in segments 0 to 3 to keep the load short.
+ENERGY_B3 = 1250
+ENERGY_SEGMENTS = 4
+ENERGY_NEIGHBORS = 24
+ENERGY_SEARCH_STEPS = 50000
+ENERGY_RESTART = 1000
+ENERGY_NUDGE = 24
+
+
+def energy_weights():
+    w1 = [[0] * 32 for _ in range(16)]
+    w2 = [[0] * 16 for _ in range(16)]
+    b1 = [0] * 16
+    w1[0][0] = 127
+    w1[1][0] = -127
+    b1[1] = 127 << 3
+    w1[2][1] = 127
+    w1[3][2] = 127
+    b1[2] = b1[3] = 64 << 3
+    for j in range(5):
+        w2[j][0] = 127
+        w2[5 + j][1] = 127
+    w2[14][2] = 127
+    w2[15][3] = 127
+    return nnp_model.pack_weights({"W1": w1, "W2": w2, "b1": b1, "b2": [0] * 16,
+                                   "w3": [127] * 5 + [-128] * 5 + [0] * 4 + [32, 1], "b3": ENERGY_B3})
+
+
+def energy_atom(rnd, i, tables, weights, target=None, low=None, high=None):
+    """Records of atom i whose e_raw equals target, or lies in [low, high]. A random atom is refined by
+    adding, dropping, redrawing or nudging one neighbor at a time and keeping any change that comes no
+    farther, and the search starts afresh where it stalls."""
+    r_max = math.sqrt(ENERGY_SEGMENTS << 17) - 1
+
+    def draw():
+        return other_atom(rnd, i), random_vector(rnd, RC / 16, r_max, inside(nm.RC2_DEFAULT))
+
+    # The descriptor sums one term per kept neighbor, so each neighbor's terms are worked out once.
+    terms = {}
+
+    def miss(neighbors):
+        for j, d in neighbors:
+            if tuple(d) not in terms:
+                terms[tuple(d)] = nnp_model.forward_atom(atom_records(i, [(j, d)]), tables, nm.RC2_DEFAULT)["D"]
+        total = [nm.wrap(sum(terms[tuple(d)][v] for _, d in neighbors), nm.D_ACC_BITS)
+                 for v in range(nnp_model.DESCRIPTOR_SIZE)]
+        e_raw = nm.fit_pass(weights, [nm.descriptor_out(value) for value in total])[0]
+        if target is not None:
+            return abs(e_raw - target)
+        return max(0, low - e_raw, e_raw - high)
+
+    best = None
+    for step in range(ENERGY_SEARCH_STEPS):
+        if step % ENERGY_RESTART == 0:
+            best = None
+        if best is None:
+            neighbors = [draw() for _ in range(rnd.randint(1, ENERGY_NEIGHBORS))]
+        else:
+            neighbors = list(best[1])
+            k = rnd.randrange(len(neighbors))
+            move = rnd.random()
+            if move < 0.1 and len(neighbors) < ENERGY_NEIGHBORS:
+                neighbors.append(draw())
+            elif move < 0.2 and len(neighbors) > 1:
+                del neighbors[k]
+            elif move < 0.6:
+                neighbors[k] = draw()
+            else:
+                nudged = list(neighbors[k][1])
+                nudged[rnd.randrange(3)] += rnd.choice([-1, 1]) * rnd.randint(1, ENERGY_NUDGE)
+                r2 = sum(c * c for c in nudged)
+                if not inside(nm.RC2_DEFAULT)(r2) or r2 >= r_max ** 2:
+                    continue
+                neighbors[k] = (neighbors[k][0], nudged)
+        distance = miss(neighbors)
+        if best is None or distance <= best[0]:
+            best = (distance, neighbors)
+        if best[0] == 0:
+            records = atom_records(i, best[1])
+            e_raw = nm.fit_pass(weights, nnp_model.forward_atom(records, tables, nm.RC2_DEFAULT)["Dout"])[0]
+            assert e_raw == target if target is not None else low <= e_raw <= high
+            return records
+    raise ValueError("energy case: no atom %d within %d steps (closest miss %d)" % (i, ENERGY_SEARCH_STEPS, best[0]))
+
+
+def case_energy(rnd):
+    tables = build_tables()
+    weights = nnp_model.unpack_weights(energy_weights())
+    indices = iter(rnd.sample(range(512), 64))
+
+    def exact(value):
+        return energy_atom(rnd, next(indices), tables, weights, target=value)
+
+    def within(low, high):
+        return energy_atom(rnd, next(indices), tables, weights, low=low, high=high)
+
+    lone = next(indices)
+    no_neighbor = atom_records(lone, [(other_atom(rnd, lone), [RC, 0, 0]) for _ in range(3)])
+
+    # Frame 0 stays in range up to both limits, 1 and 2 leave it upward and downward by one and by far,
+    # and 3 mixes all three.
+    frames = [
+        exact(32767) + exact(-32768) + within(-2000, 2000),
+        exact(32768) + within(80000, 120000),
+        exact(-32769) + no_neighbor + within(-80000, -50000),
+    ]
+    mixed = []
+    for kind in [0, 1, 2] * 4:
+        mixed += within(*[(-32768, 32767), (32768, 120000), (-80000, -32769)][kind])
+    frames.append(mixed)
+    return nm.RC2_DEFAULT, frames
+
+
+# cases that load their own weights instead of the scaled ones
+OWN_WEIGHTS = {
+    "energy": energy_weights,
+}
+
 # cases that load their own full-range tables instead of the fitted ones, with weights scaled to them
 FULL_RANGE_TABLES = {
     "cutoff": 0x7AB1E5,
@@ -449,6 +571,7 @@ CASES = {
     "cutoff": (case_cutoff, 117),
     "tiny": (case_tiny, 108),
     "single": (case_single, 109),
+    "energy": (case_energy, 110),
 }
 
 
@@ -465,19 +588,32 @@ def render_case(name, tables, weights, events=None):
     if name in FULL_RANGE_TABLES:
         tables = full_range_tables(FULL_RANGE_TABLES[name])
         weights = build_weights(tables)
+    if name in OWN_WEIGHTS:
+        weights = OWN_WEIGHTS[name]()
     engine = nnp_model.Engine(tables, weights, rc2, events=events)
     engine.keep_atoms = events is not None
+
+    # The ECO 2 revision saturates e_atom, which changes only the frame energy
+    # and the overflow flag
+    saturating = nnp_model.Engine(tables, weights, rc2, saturate_energy=True)
+    saturating.keep_atoms = True
     files = {"tables.hex": hex_text(tables), "weights.hex": hex_text(weights)}
     summary = [HEADER, "frames %d\n" % len(frames), "rc2 %06x\n" % rc2]
     frame_atoms = []
     for f, records in enumerate(frames):
         engine.send(records)
         forces = engine.drain()
+        saturating.send(records)
+        if saturating.drain() != forces:
+            raise ValueError("%s frame %d: forces depend on the energy saturation" % (name, f))
+        saturated = sum(1 for atom in saturating.atoms if atom["energy_overflow"])
+        saturating.atoms = []
         atom_count = len(nnp_model.split_atoms(records))
         files["records_f%d.hex" % f] = hex_text(records)
         files["expect_f%d.hex" % f] = hex_text([nnp_model.pack_force(*force) for force in forces])
         summary += ["records_f%d %d\n" % (f, len(records)), "atoms_f%d %d\n" % (f, atom_count),
-                    "energy_f%d %d\n" % (f, engine.e_frame), "overflow_f%d %d\n" % (f, engine.nbr_overflow)]
+                    "energy_f%d %d\n" % (f, engine.e_frame), "overflow_f%d %d\n" % (f, engine.nbr_overflow),
+                    "energy_saturated_f%d %d\n" % (f, saturating.e_frame), "saturated_atoms_f%d %d\n" % (f, saturated)]
         # Refuse a zero frame energy, because it would not tell a working energy path from a dead one.
         if engine.e_frame == 0:
             raise ValueError("%s frame %d: E_frame is 0, choose another seed" % (name, f))

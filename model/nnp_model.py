@@ -18,6 +18,18 @@ DESCRIPTOR_SIZE = 32
 FORCE_BITS = 21
 ENERGY_BITS = 32
 
+# Revisions of the design, and whether each saturates the atom energy. ECO 1
+# changes only which lane wins a table bank, which no result shows.
+REVISIONS = {"base": False, "eco1": False, "eco2": True}
+STATUS_NBR_OVERFLOW = 1 << 3
+STATUS_ENERGY_OVERFLOW = 1 << 4
+
+
+def saturates_energy(revision):
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %r, expected one of %s" % (revision, ", ".join(REVISIONS)))
+    return REVISIONS[revision]
+
 
 # weight memory layout
 
@@ -268,12 +280,13 @@ def process_atom(records, tables, weights, rc2, saturate_energy=False, events=No
 class Engine:
     """Whole engine at transaction level. Atoms are processed when their `last` record arrives."""
 
-    def __init__(self, tables, weights, rc2=nm.RC2_DEFAULT, saturate_energy=False, events=None):
+    def __init__(self, tables, weights, rc2=nm.RC2_DEFAULT, saturate_energy=False, events=None, revision="base"):
         assert len(tables) == TABLE_WORDS and len(weights) == WEIGHT_WORDS
         self.tables = list(tables)
         self.weights = unpack_weights(weights)
         self.rc2 = rc2
-        self.saturate_energy = saturate_energy
+        self.revision = revision
+        self.saturate_energy = saturate_energy or saturates_energy(revision)
         self.events = events
         self.keep_atoms = False
         self.atoms = []
@@ -331,6 +344,18 @@ class Engine:
 
     def clear_energy_overflow(self):
         self.energy_overflow = False
+
+    def read_status(self):
+        """Sticky bits of STATUS. The other bits depend on timing, which the model leaves out."""
+        return (STATUS_NBR_OVERFLOW if self.nbr_overflow else 0) | \
+            (STATUS_ENERGY_OVERFLOW if self.energy_overflow else 0)
+
+    def write_status(self, value):
+        """Write 1 to clear, as at STATUS."""
+        if value & STATUS_NBR_OVERFLOW:
+            self.clear_nbr_overflow()
+        if value & STATUS_ENERGY_OVERFLOW:
+            self.clear_energy_overflow()
 
 
 def split_atoms(records):
@@ -421,7 +446,10 @@ def main():
     parser.add_argument("--frame", type=int, default=0, help="frame of --atom")
     parser.add_argument("--atom", type=int, help="print the trace of the first atom with this index")
     parser.add_argument("--saturate-energy", action="store_true", help="saturate e_atom (ECO 2)")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="base",
+                        help="design revision; eco2 saturates e_atom as --saturate-energy does")
     args = parser.parse_args()
+    saturate = args.saturate_energy or saturates_energy(args.revision)
 
     case = read_case(args.case)
     if args.atom is not None:
@@ -430,23 +458,29 @@ def main():
         if not atoms:
             sys.exit("no atom %d in frame %d" % (args.atom, args.frame))
         weights = unpack_weights(case["weights"])
-        atom = process_atom(atoms[0], case["tables"], weights, case["rc2"], args.saturate_energy, Counter())
+        atom = process_atom(atoms[0], case["tables"], weights, case["rc2"], saturate, Counter())
         print(format_atom(atom))
         return
 
-    engine = Engine(case["tables"], case["weights"], case["rc2"], args.saturate_energy)
+    engine = Engine(case["tables"], case["weights"], case["rc2"], saturate)
     mismatches = 0
     for f, records in enumerate(case["frames"]):
+        engine.clear_energy_overflow()
         engine.send(records)
         forces = engine.drain()
         words = [pack_force(*force) for force in forces]
         bad = [a for a in range(ATOMS) if words[a] != case["expect"][f][a]]
         mismatches += len(bad)
-        print("frame %d: records %d  atoms %d  E_frame %d  overflow %d  force mismatches %d%s" % (
-            f, len(records), len(split_atoms(records)), engine.e_frame, engine.nbr_overflow, len(bad),
-            "  first at atom %d" % bad[0] if bad else ""))
-        if str(engine.e_frame) != case["settings"].get("energy_f%d" % f):
-            print("frame %d: E_frame differs from case.txt (%s)" % (f, case["settings"].get("energy_f%d" % f)))
+        print("frame %d: records %d  atoms %d  E_frame %d  overflow %d  energy overflow %d  force mismatches %d%s" % (
+            f, len(records), len(split_atoms(records)), engine.e_frame, engine.nbr_overflow, engine.energy_overflow,
+            len(bad), "  first at atom %d" % bad[0] if bad else ""))
+
+        # A frame without energy overflow has the same energy in both revisions
+        key = "energy_f%d" % f
+        if saturate and ("energy_saturated_f%d" % f in case["settings"] or engine.energy_overflow):
+            key = "energy_saturated_f%d" % f
+        if str(engine.e_frame) != case["settings"].get(key):
+            print("frame %d: E_frame differs from %s in case.txt (%s)" % (f, key, case["settings"].get(key)))
             mismatches += 1
     sys.exit(1 if mismatches else 0)
 

@@ -975,12 +975,12 @@ module nnp_engine_tb;
 
   // Write the drain bit, and unless the next frame follows at once, confirm
   // that it reads 1 while the sweep runs.
-  task automatic start_drain(input bit read_back);
+  task automatic start_drain(input bit read_back, input logic [31:0] ctrl = CTRL_ENABLE | CTRL_DRAIN);
     logic [31:0] data;
     drain_expected = 1'b1;
     force_log.delete();
     force_log_cycle.delete();
-    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_DRAIN);
+    reg_write(REG_CTRL, ctrl);
     drain_accepted_at_write = accepted_total;
     if (read_back) begin
       reg_read(REG_CTRL, data);
@@ -1111,6 +1111,82 @@ module nnp_engine_tb;
     end
   endtask
 
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    for (int polls = 0; ; polls++) begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_IDLE])
+        break;
+      if (polls > POLL_LIMIT)
+        fatal({"engine never idle ", what});
+    end
+  endtask
+
+  task automatic wait_force_records(input int count);
+    int waited;
+    waited = 0;
+    while (force_log.size() < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > DRAIN_WAIT_LIMIT)
+        fatal($sformatf("%0d of %0d force records after %0d cycles", force_log.size(), count, waited));
+    end
+  endtask
+
+  // Poll ATOM_COUNT until the atoms sent so far have all been counted.
+  task automatic wait_atoms(input int count);
+    logic [31:0] data;
+    for (int polls = 0; ; polls++) begin
+      reg_read(REG_ATOM_COUNT, data);
+      if (data == 32'(count))
+        break;
+      if (polls > POLL_LIMIT)
+        fatal($sformatf("ATOM_COUNT stays at %0d, expected %0d", data, count));
+    end
+  endtask
+
+  // Leave the engine running for longer than a sweep, and check that no
+  // drain starts behind the one that has just ended.
+  task automatic check_no_drain(input int frame_number);
+    step = "after the drain";
+    wait_core(2 * ATOMS);
+    check_add(REG_CTRL, 32'h3, CTRL_ENABLE, "CTRL after the drain");
+    check_add(REG_FRAME, 32'h7F, 32'(frame_number + 1), "FRAME after the drain");
+    check_run();
+  endtask
+
+  // Load another case into the running engine, the way a host changes its
+  // tables: disable, wait for idle, load, enable.
+  task automatic switch_case(input string name);
+    clear_overflow();
+    step = {"switch to ", name};
+    reg_write(REG_CTRL, 32'h0);
+    wait_idle({"before loading case ", name});
+    open_case(name);
+    load_memories();
+    check_memories("after load");
+    set_cutoff();
+    enable_engine();
+  endtask
+
+  // Frames of the energy case. ENERGY_RUN is read before each drain, once
+  // every atom of the frame has been counted, so a frame of one atom shows
+  // that atom's e_atom.
+  task automatic run_energy_frames(input int first_number);
+    int frame_number;
+    for (int f = 0; f < case_frames; f++) begin
+      frame_number = first_number + f;
+      step = $sformatf("energy frame %0d", f);
+      send_records(frame_first_record[f], frame_first_record[f] + frame_record_count[f] - 1);
+      wait_atoms(atoms_expected + case_atoms[f]);
+      check_reg(REG_ENERGY_RUN, 32'hFFFF_FFFF, case_energy[f], $sformatf("ENERGY_RUN before drain %0d", frame_number));
+      start_drain(1'b1);
+      finish_drain(f, frame_number, 1'b0);
+      note($sformatf("energy frame %0d: E_frame %0d over %0d atoms", f, signed'(case_energy[f]), case_atoms[f]));
+      check_quiet_state();
+    end
+  endtask
+
   function automatic real per_kcycle(input int count, input int first, input int last);
     return 1000.0 * count / (last - first + 1);
   endfunction
@@ -1147,6 +1223,7 @@ module nnp_engine_tb;
     int first;
     int last;
     int split;
+    logic [31:0] data;
     if (case_frames != 3)
       fatal($sformatf("case multiframe has %0d frames, expected 3", case_frames));
 
@@ -1160,8 +1237,21 @@ module nnp_engine_tb;
     send_records(first, split);
     note($sformatf("frame 0: drain written with records %0d to %0d of the last atom still to come", split + 1, last));
     start_drain(1'b1);
+
+    // Write the drain bit again while the drain waits for the open atom, and
+    // once more and then 0 while its sweep runs. None of them may start or
+    // stop a drain.
+    step = "drain written during a drain";
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_DRAIN);
     send_records(split + 1, last);
+    wait_force_records(1);
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_DRAIN);
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    reg_read(REG_CTRL, data);
+    if (!data[1] && force_log.size() < ATOMS)
+      fail("CTRL.drain reads 0 after a write of 0 while the sweep runs");
     finish_drain(0, 0, 1'b0);
+    check_no_drain(0);
     check_quiet_state();
 
     step = "frame 1 and 2";
@@ -1177,6 +1267,59 @@ module nnp_engine_tb;
     start_drain(1'b1);
     finish_drain(2, 2, 1'b0);
     check_quiet_state();
+  endtask
+
+  // Frame 0 is drained by a write that also clears CTRL.enable, right after
+  // its last record, so that its atoms are still in flight. Frame 1 is
+  // offered from then on, and nothing may be accepted until the engine is
+  // enabled again.
+  task automatic test_disabled_drain();
+    int accepted_at_write;
+    logic [31:0] data;
+    if (case_frames != 2)
+      fatal($sformatf("case %s has %0d frames, expected 2", case_name, case_frames));
+
+    step = "frame 0";
+    send_records(frame_first_record[0], frame_first_record[0] + frame_record_count[0] - 1);
+    step = "drain with the engine disabled";
+    start_drain(1'b0, CTRL_DRAIN);
+    accepted_at_write = accepted_total;
+    fork
+      send_records(frame_first_record[1], frame_first_record[1] + frame_record_count[1] - 1);
+      begin
+        reg_read(REG_CTRL, data);
+        if (data[0])
+          fail("CTRL.enable reads 1 after the drain write cleared it");
+        if (!data[1] && force_log.size() < ATOMS)
+          fail("CTRL.drain reads 0 before the drain has finished");
+        finish_drain(0, 0, 1'b1);
+        step = "disabled after the drain";
+        reg_read(REG_STATUS, data);
+        if (!data[STATUS_IDLE] || data[STATUS_DRAINING] || data[STATUS_ENABLE])
+          fail($sformatf("STATUS 0x%08h, expected idle, not draining, disabled", data));
+        check_add(REG_CTRL, 32'h33, 32'h0, "CTRL after the drain");
+        check_add(REG_ENERGY_RUN, 32'hFFFF_FFFF, 32'h0, "ENERGY_RUN after the drain");
+        check_add(REG_ATOM_COUNT, 32'hFFFF_FFFF, 32'(atoms_expected), "ATOM_COUNT");
+        check_run();
+        if (accepted_total != accepted_at_write)
+          fail($sformatf("%0d records accepted while the engine was disabled", accepted_total - accepted_at_write));
+        note("frame 1 waited for the enable");
+        enable_engine();
+      end
+    join
+    step = "frame 1";
+    start_drain(1'b1);
+    finish_drain(1, 1, 1'b0);
+    check_quiet_state();
+  endtask
+
+  // The edge case, then the energy case on the same engine.
+  task automatic test_edge_and_energy();
+    int frames_done;
+    run_case_frames();
+    frames_done = case_frames;
+    switch_case("energy");
+    run_energy_frames(frames_done);
   endtask
 
   // Core reset alone in mid-traffic, then the same frame again without reloading.
@@ -1449,6 +1592,45 @@ module nnp_engine_tb;
     check_quiet_state();
   endtask
 
+  // A table word that no lookup of the case reaches, in the highest such
+  // segment
+  function automatic int spare_table_word(input int channel);
+    for (int n = TABLE_WORDS - 8 + channel; n >= 0; n -= 8) begin
+      bit loaded;
+      loaded = 1'b0;
+      foreach (loaded_tables[k])
+        loaded |= loaded_tables[k] == n;
+      if (!loaded)
+        return n;
+    end
+    fatal("no table word left outside the case");
+    return 0;
+  endfunction
+
+  // Write the high halves of a table word and a weight word alone, and
+  // expect the staged values as their low halves, in every partition.
+  task automatic check_high_half_alone(input int table_index, input logic [31:0] table_staged,
+                                       input int weight_index, input logic [31:0] weight_staged);
+    logic [31:0] high;
+    high = 32'hC0DE_0000 | 32'(table_index);
+    reg_write(TABLE_BASE + 16'(8 * table_index + 4), high);
+    reg_write(WEIGHT_BASE + 16'(8 * weight_index + 4), ~high);
+    for (int sel = 0; sel < 4; sel++) begin
+      reg_write(REG_CTRL, 32'(sel) << 4);
+      check_add(TABLE_BASE + 16'(8 * table_index), 32'hFFFF_FFFF, table_staged,
+                $sformatf("partition %0d table word %0d low half", sel, table_index));
+      check_add(TABLE_BASE + 16'(8 * table_index + 4), 32'hFFFF_FFFF, high,
+                $sformatf("partition %0d table word %0d high half", sel, table_index));
+      check_run();
+    end
+    reg_write(REG_CTRL, 32'h0);
+    check_add(WEIGHT_BASE + 16'(8 * weight_index), 32'hFFFF_FFFF, weight_staged,
+              $sformatf("weight word %0d low half", weight_index));
+    check_add(WEIGHT_BASE + 16'(8 * weight_index + 4), 32'hFFFF_FFFF, ~high,
+              $sformatf("weight word %0d high half", weight_index));
+    check_run();
+  endtask
+
   // Table, weight and CUTOFF accesses while enabled or busy.
   task automatic test_busy_access();
     int first;
@@ -1525,6 +1707,14 @@ module nnp_engine_tb;
     end
     check_memories("after refused writes");
     check_reg(REG_CUTOFF, 32'h00FF_FFFF, {8'h0, case_rc2}, "CUTOFF after refused writes");
+
+    // The low halves staged last are still those of the load, because every
+    // write since then got ERROR.
+    step = "high half alone";
+    check_high_half_alone(spare_table_word(3), table_words[loaded_tables[loaded_tables.size() - 1]][31:0],
+                          121, weight_words[WEIGHT_WORDS_USED - 1][31:0]);
+
+    step = "disabled and idle";
     reg_write(TABLE_BASE + 16'(8 * table_index), ~table_words[table_index][31:0]);
     reg_write(TABLE_BASE + 16'(8 * table_index + 4), ~table_words[table_index][63:32]);
     for (int sel = 0; sel < 4; sel++) begin
@@ -1551,6 +1741,11 @@ module nnp_engine_tb;
     start_drain(1'b1);
     finish_drain(0, 0, 1'b0);
     check_quiet_state();
+
+    // the staging registers hold 0 after a reset
+    reset_engine();
+    step = "high half alone after reset";
+    check_high_half_alone(spare_table_word(6), 32'h0, 122, 32'h0);
   endtask
 
   // Single-record atoms through an empty engine: latency, drains that land
@@ -1786,6 +1981,8 @@ module nnp_engine_tb;
       "reset_fab":   test_reset_fab();
       "busy_access": test_busy_access();
       "latency":     test_latency();
+      "tiny":        test_disabled_drain();
+      "edge":        test_edge_and_energy();
       default: begin
         if (test_name == "cutoff" && case_rc2 == 24'hFFFFFF)
           fail("case cutoff uses the reset value of CUTOFF");

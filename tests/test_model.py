@@ -191,6 +191,93 @@ def test_energy_wrap_and_saturate(data):
         assert engine.e_frame == 2 * expected and engine.e_run == 0
 
 
+def energy_weights(w3, b3):
+    # b2 = 1100 drives every a2 to 127, so e_raw = (b3 << 4) + 127 * sum(w3)
+    weights = {"W1": [[0] * 32 for _ in range(16)], "W2": [[0] * 16 for _ in range(16)],
+               "w3": w3, "b1": [0] * 16, "b2": [1100] * 16, "b3": b3}
+    return nnp_model.pack_weights(weights)
+
+
+def one_atom_energy(tables, words, revision):
+    engine = nnp_model.Engine(tables, words, revision=revision)
+    engine.send([record(1, 1, 2, NEAR)])
+    return engine.e_run, engine.energy_overflow
+
+
+def test_revision_switch(data):
+    tables, _ = data
+    negative = energy_weights([-16] * 16, -30)
+
+    # e_raw = -480 - 32512 = -32992: wraps in the base and ECO 1 revisions, saturates in ECO 2
+    assert one_atom_energy(tables, negative, "base") == (-32992 + 65536, False)
+    assert one_atom_energy(tables, negative, "eco1") == (-32992 + 65536, False)
+    assert one_atom_energy(tables, negative, "eco2") == (-32768, True)
+    assert nnp_model.Engine(tables, negative).revision == "base"
+    with pytest.raises(ValueError):
+        nnp_model.Engine(tables, negative, revision="eco3")
+
+
+def test_saturation_bounds(data):
+    tables, _ = data
+    one = [1] + [0] * 15
+    zero = [0] * 16
+
+    # the flag is set only where saturation changes the value
+    cases = [(one, 2040, 32767, False), (zero, 2048, 32767, True),
+             (zero, -2048, -32768, False), (one, -2056, -32768, True)]
+    for w3, b3, expected, flag in cases:
+        print("b3 %d, sum of w3 %d: e_atom %d, flag %d" % (b3, sum(w3), expected, flag))
+        assert one_atom_energy(tables, energy_weights(w3, b3), "eco2") == (expected, flag)
+
+
+def test_energy_flag_sticky_and_w1c(data):
+    tables, _ = data
+    engine = nnp_model.Engine(tables, energy_weights([16] * 16, 30), revision="eco2")
+    engine.send([record(1, 1, 2, NEAR)])
+    assert engine.read_status() == nnp_model.STATUS_ENERGY_OVERFLOW
+
+    # the flag outlives the drain, ignores a write of 0 and clears on a write of 1
+    engine.drain()
+    engine.write_status(nnp_model.STATUS_NBR_OVERFLOW)
+    assert engine.read_status() == nnp_model.STATUS_ENERGY_OVERFLOW
+    engine.write_status(nnp_model.STATUS_ENERGY_OVERFLOW)
+    assert engine.read_status() == 0
+
+    # an atom after the clear sets it again, an atom within range does not
+    engine.weights = nnp_model.unpack_weights(energy_weights([1] * 16, 0))
+    engine.send([record(1, 3, 4, NEAR)])
+    assert engine.read_status() == 0 and engine.e_run == 16 * 127
+    engine.weights = nnp_model.unpack_weights(energy_weights([16] * 16, 30))
+    engine.send([record(1, 5, 6, NEAR)])
+    assert engine.read_status() == nnp_model.STATUS_ENERGY_OVERFLOW
+
+    # the base revision never sets the bit
+    base = nnp_model.Engine(tables, energy_weights([16] * 16, 30))
+    base.send([record(1, 1, 2, NEAR)])
+    assert base.read_status() == 0
+
+
+def test_revisions_agree_on_cases():
+    # Forces never depend on the revision, and the frame energy only where ECO 2 saturated an atom
+    names = sorted(name for name in os.listdir(CASES_DIR) if os.path.exists(os.path.join(CASES_DIR, name, "case.txt")))
+    assert names
+    for name in names:
+        case = nnp_model.read_case(os.path.join(CASES_DIR, name))
+        base = nnp_model.Engine(case["tables"], case["weights"], case["rc2"])
+        eco = nnp_model.Engine(case["tables"], case["weights"], case["rc2"], revision="eco2")
+        overflows = 0
+        for records in case["frames"]:
+            eco.clear_energy_overflow()
+            base.send(records)
+            eco.send(records)
+            assert base.drain() == eco.drain(), name
+            if eco.energy_overflow:
+                overflows += 1
+            else:
+                assert base.e_frame == eco.e_frame, name
+        print("case %s: %d frames, %d with energy overflow" % (name, len(case["frames"]), overflows))
+
+
 def test_weight_layout():
     rnd = random.Random(4)
     weights = {"W1": [[rnd.randint(-128, 127) for _ in range(32)] for _ in range(16)],
