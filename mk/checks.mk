@@ -104,15 +104,18 @@ scan-engine: check-netlists scan-models
 
 # Flat timing. Routed levels come from the sign-off's own outputs; until both
 # exist, the placed netlists are timed with placement estimates, and each
-# run says so.
-ROUTED_FILES := $(foreach level,nnp_partition nnp_engine,$(SIGNOFF_OUT)/$(level)/layout/final.v \
+# run says so. The ECO revision names its sign-off runs by its own
+# configurations.
+PARTITION_RUN ?= nnp_partition
+ENGINE_RUN ?= nnp_engine
+ROUTED_FILES := $(foreach level,$(PARTITION_RUN) $(ENGINE_RUN),$(SIGNOFF_OUT)/$(level)/layout/final.v \
   $(SIGNOFF_OUT)/$(level)/parasitics/SS.spef $(SIGNOFF_OUT)/$(level)/parasitics/FF.spef)
 FLAT_SOURCE ?= $(if $(filter-out $(wildcard $(ROUTED_FILES)),$(ROUTED_FILES)),placed,routed)
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
 ifeq ($(FLAT_SOURCE),routed)
 flat_prepare =
-flat_netlists = $(SIGNOFF_OUT)/nnp_partition/layout/final.v $(SIGNOFF_OUT)/nnp_engine/layout/final.v
+flat_netlists = $(SIGNOFF_OUT)/$(PARTITION_RUN)/layout/final.v $(SIGNOFF_OUT)/$(ENGINE_RUN)/layout/final.v
 flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
 flat_estimated = 0
 else
@@ -130,8 +133,8 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(flat_prepare)
 	FLAT_TOP=nnp_engine FLAT_PARTITIONS="u_part0 u_part1 u_part2 u_part3" \
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_ESTIMATED=$(flat_estimated) \
 	FLAT_LIBS="$(call corner_libs,$(word 2,$(subst -, ,$*))) $(CHECK_MACRO_LIBS)" FLAT_NETLISTS="$(flat_netlists)" \
-	FLAT_TOP_SPEF=$(call flat_spef,nnp_engine,$(word 2,$(subst -, ,$*))) \
-	FLAT_PARTITION_SPEF=$(call flat_spef,nnp_partition,$(word 2,$(subst -, ,$*))) FLAT_SDC=$(ENGINE_SDC) \
+	FLAT_TOP_SPEF=$(call flat_spef,$(ENGINE_RUN),$(word 2,$(subst -, ,$*))) \
+	FLAT_PARTITION_SPEF=$(call flat_spef,$(PARTITION_RUN),$(word 2,$(subst -, ,$*))) FLAT_SDC=$(ENGINE_SDC) \
 	$(call run_sta,scripts/flat_timing.tcl) > $(CB)/flat/$*.log 2>&1; status=$$?; \
 	grep "^flat:" $(CB)/flat/$*.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^flat: PASS" $(CB)/flat/$*.log; then echo "flat-timing-$*: FAIL, see $(CB)/flat/$*.log"; exit 1; fi
@@ -139,7 +142,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(flat_prepare)
 # Static IR drop summed over the levels, from each level's sign-off
 .PHONY: ir-total layout-figures
 ir-total:
-	$(PYTHON) scripts/ir_total.py $(SIGNOFF_OUT)/nnp_partition/report.json $(SIGNOFF_OUT)/nnp_engine/report.json --limit 3.0
+	$(PYTHON) scripts/ir_total.py $(SIGNOFF_OUT)/$(PARTITION_RUN)/report.json $(SIGNOFF_OUT)/$(ENGINE_RUN)/report.json --limit 3.0
 
 # Layout figures
 layout-figures:

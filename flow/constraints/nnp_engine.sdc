@@ -99,13 +99,16 @@ if {$mode ne "shift"} {
 
 # Asynchronous resets. Each feeds only the first stage of its own reset
 # synchronizer, so the wire is bounded to one core period and hold is left
-# to the synchronizer.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# to the synchronizer. The bound counts from the pin: the input delay names
+# no reference register, whose clock latency (about 520 ps at SS) would
+# otherwise be added to the data while -ignore_clock_latency keeps it out of
+# the required time, and leave only about 170 ps of the 937 ps.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 # Bound the raw core reset to its synchronizer
 set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
 # Leave hold on the raw core reset to its synchronizer
 set_false_path -hold -from [get_ports core_rst_n]
-set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 # Bound the raw fabric reset to its synchronizer
 set_max_delay 937 -ignore_clock_latency -from [get_ports fab_rst_n]
 # Leave hold on the raw fabric reset to its synchronizer

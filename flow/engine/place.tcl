@@ -19,11 +19,10 @@ set block [ord::get_db_block]
 set partitions [lmap name {u_part0 u_part1 u_part2 u_part3} { $block findInst $name }]
 
 # Hold the registers that face the partitions at their pins, and those of the
-# neighbor, force and core reset ports at the inner corner, through global
-# placement, so that the wires between levels stay short. Legalization later
-# moves them into the spine and the corner region. A register that faces two
-# partitions is left to the placer. The core reset's bound leaves about
-# 170 ps from its pin, so both synchronizers that sample it stand there too.
+# neighbor and force ports at the inner corner, through global placement, so
+# that the wires between levels stay short. Legalization later moves them
+# into the spine and the corner region. A register that faces two
+# partitions is left to the placer.
 source $::env(FLOW_DIR)/common/port_registers.tcl
 set pins {}
 foreach partition $partitions {
@@ -41,7 +40,7 @@ set corner_y [[[lindex $partitions 0] getBBox] yMin]
 set inset [ord::microns_to_dbu 2.16]
 set pins {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^(nbr_|force_|core_rst_n$)} [$bterm getName]]} {
+  if {[regexp {^(nbr|force)_} [$bterm getName]]} {
     lassign [$bterm getFirstPinLocation] ok x y
     set x [expr {max($x, $corner_x + $inset)}]
     set y [expr {min($y, $corner_y - $inset)}]
