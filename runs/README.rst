@@ -46,6 +46,10 @@ engine-route 9         top       global route    -295.0   -7,855.7    +5.2    n/
 engine-route 10        top       detailed route  -7.1     -11.6       +6.4    515      0     9,827.8
 engine-route 11        top       GDS             +17.9    0           +6.5    238      0     9,724.6
 engine-route 12        top       GDS             +2.6     0           +11.1   321      0     9,964.3
+engine-route 13        top       final checks    +12.6    0           +11.2   1,834    0     10,079.8
+engine-route 14        top       global route    -161.2   -3,800.3    +8.7    2,557    n/r   10,040.3
+engine-route 15        top       GDS             +20.4    0           +10.8   2,210    0     9,877.5
+engine-route 16        top       GDS             +24.9    0           +8.5    2,850    0     9,739.3
 ====================== ========= =============== ======== =========== ======= ======== ===== =========
 
 The RTL changed under these runs: partition runs 5 and 6 and engine runs 6
@@ -53,7 +57,10 @@ to 8 rest on newer RTL than the runs before them, as the records say.
 Engine runs 7 and 8 were also routed globally, as a probe outside the flow.
 Engine route runs 10 to 12 rest on the RTL of commit ``3457365`` and on
 the views of partition-route 5, as run 5 does. The figures of runs 11 and
-12 are those after their ECO stage.
+12 are those after their ECO stage. From engine route run 13 on, global
+routing has half the M6 tracks over the partitions, so the overflow column
+counts against that reduced capacity and every such edge still has free
+tracks. Run 16 is the base revision's layout.
 Partition route run 1 rests on the RTL before commit ``abe57ec``, runs 2 to
 4 on ``abe57ec`` and run 5 on ``6872e79``; the engine's route runs rest on
 the RTL of the same time, with the partition views of the route run before

@@ -75,3 +75,22 @@ Not checked
 - The activity is Verilator's two-state count over the workload window.
   Against the simulator's own activity output, over a window 153 ns
   longer, the register toggles agreed within 0.5%.
+
+Sign-off's own check
+--------------------
+
+Once the locked limits named only the top's own macros, sign-off's power
+and ir checks ran at the top, and the project's own check was retired. The
+sign-off's analysis feeds a partition's current in at the middle of each of
+its M5 supply pins, where the spread above does not, and read 3.51% on VDD
+and 3.72% on VSS at the middle of ``u_part3`` on run 12's grid. The grid
+changes that followed are in the run record "Engine clock trees and
+routing" (runs 13 to 16). On engine-route 16 the whole sign-off reads:
+
+::
+
+  PASS  ir           2 of 2 items passed, 1137 s
+  Worstcase IR drop: 1.18e-02 V     (VDD, 1.680% of 0.7 V)
+  Worstcase IR drop: 1.16e-02 V     (VSS, 1.651%)
+
+against the top's share of 1.8%, for 314.95 mW in all.

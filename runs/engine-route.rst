@@ -198,6 +198,88 @@ Run 12 is the layout that stands: it trades run 11's clean slews for an
 IR drop that meets the specification's 3% over both levels (3.35% on
 run 11's grid).
 
+Crossings removed and spread (runs 13 to 15)
+---------------------------------------------
+
+Runs 6 to 12 all worked on the coupling of crossing wires that were already
+there. Their cause is the floorplan: every link between the spine and the
+corner region crossed ``u_part3`` on M6, and ``u_part3``'s own links were
+among them, since it faced the spine while the logic it talks to (the
+dispatcher, the fitting network, the force accumulator and the control
+registers) stands in the corner region. On run 12's global routes, 579
+nets crossed the partition's middle on M6, and the gcell rows at
+y = 175 to 196 um were full (7 nets in a row of 0.57 um).
+
+Run 13 turns ``u_part3`` to R0, so that its pin edge faces the corner region
+and its link registers stand there, and gives global routing half the M6
+tracks over the partitions, so that the crossings spread over the
+partition's height. The placer filled the spine's freed room with the
+fitting network's per-partition slots, so the count of long nets stayed
+near 780, but no gcell row over the partition held more than 5 of them,
+and most held 3 or fewer. The spacing ECO stage found 39 wires over 42 fF
+in its first round, against 56 before. Sign-off found no slew over the
+limit::
+
+  FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row nnp_engine:electrical:*: remove the row
+  PASS  slack        36 of 36 items passed
+  figures: period_ns=0.937 setup_slack_ns=0.00058 hold_slack_ns=0.010866
+
+Sign-off's IR check, which runs at the top since the limits changed, read
+3.51% on VDD and 3.72% on VSS on run 12, at the middle of ``u_part3``. The
+check feeds a partition's current in at the middle of each of its M5 supply
+pins, and the top's regular M6 pitch left those points up to 4.3 um of
+0.12 um M5 from the nearest via. The same analysis on floorplans alone
+(partitions and SRAMs at their sign-off powers, no standard cells) read
+3.40% there, and then 2.85% at the two outer accumulator banks once the
+partitions were mended, because one M5 pair crossed each of them against
+two for the inner banks:
+
+================================================ ======== ======== =========
+Grid (floorplan only, VDD)                        Partition Banks    Worst
+================================================ ======== ======== =========
+run 12's grid                                    3.40%    2.85%    3.40%
+one M6 pair across each partition row's middle   1.73%    2.85%    2.85%
+and the banks under two M5 pairs each            1.73%    1.67%    1.73%
+three M6 pairs 1.08 um apart across the middle   1.19%    1.67%    1.67%
+================================================ ======== ======== =========
+
+A macro grid with its own M5 and M6 straps over the SRAMs was tried too and
+left the 16 nm shifted R0 banks partly unconnected (7 to 16%), so it is not
+in the flow. Run 14 took the last grid and bank places. Its global route
+missed setup by 161.2 ps on the core reset's bound: the placer had pulled
+the bridge's readiness synchronizer, which samples ``core_rst_n``, to the
+AHB-Lite pins at the west edge, 445 um from the reset pin. The bound leaves
+about 170 ps from the pin, so run 15 holds both registers that sample
+``core_rst_n`` at the inner corner with the neighbor and force port
+registers, and global routing then met setup at +30.8 ps.
+
+Holding the readiness synchronizer at the reset pin stretched the fabric
+clock's tree across the die, and the tree builder left one port register
+of that clock 38.3 ps early at SS. The cause lay in the constraint: the
+reset's input delay referred to a register's clock arrival, about 520 ps at
+SS, which counts into the data's arrival while the max-delay bound
+ignores clock latency, so the 937 ps bound left about 170 ps from the pin.
+Run 16 counts the bound from the pin and holds nothing there. Its global
+route met setup at +17.6 ps, and the routed layout at +24.9 ps setup and
++8.5 ps hold in the flow, with the fabric clock's port registers within
+23.5 ps of their mean. The spacing ECO found 25 crossing wires over 42 fF in
+its first round. Run 16 is the base revision's layout.
+
+Run 15 also repairs hold in the ECO stage with 5 ps of margin rather than
+10. On run 12 the two readings that had set the 10 ps (+6.7 ps in the flow,
+-2.1 ps in sign-off) were of different paths. Timing run 12's routed
+database both ways, the flow read at most 4.1 ps more hold slack at FF than
+sign-off over its 200 worst endpoints, except at three scan inputs behind
+one gated clock net (``clknet_1_1_0__013262_``, the row-3 gradient slots),
+which sign-off's extraction lumps into a single 2,574 ohm piece with its
+capacitance at the far end, 18.5 ps apart. Of the 1,665 hold buffers that
+the 10 ps margin added on run 12, 1,557 served scan-shift paths (a
+register's QN to the next SI) and 80 functional D pins; only 20 endpoints
+lay below 10 ps, and the rest was the repair's padding. On run 13 the
+margin of 10 ps added 1,583 cells; on runs 15 and 16 the 5 ps margin added
+none, since the flow's worst hold was already +10.8 and +8.5 ps.
+
 ============ ============== ======== ======== ======== ========= ===== =========
 Run          Stage reached  WNS (ps) TNS (ps) Hold     Overflow  DRC   Cell area
                                               (ps)     (tracks)        (um2)

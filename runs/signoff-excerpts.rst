@@ -7,95 +7,92 @@ one line a check; ``build/signoff/NAME`` holds the full reports.
 Partition
 ---------
 
-Partition route run 5, with ``u_contract`` under ``[[retimed]]``, run with
-``--record``::
+Partition route run 5 under the locked limits of commit ``39f9b93`` (IR
+share 1.2%, outline goal), run with ``--record``:
+
+::
 
   PASS  lock         2 of 2 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
-  PASS  size         2 of 2 items passed, 41 s
+  PASS  design       14 of 14 items passed, 43 s
+  PASS  size         2 of 2 items passed, 46 s
   N/A   antenna      the kit has no antenna rules
-  PASS  structure    6 of 6 items passed, 86 s
-  PASS  bench        15 of 15 items passed, 94 s
-  PASS  placement    4 of 4 items passed, 116 s
-  PASS  design       14 of 14 items passed, 116 s
-  PASS  coverage     3 of 3 items passed, 147 s
-  PASS  crossings    2 of 2 items passed, 198 s
-  PASS  grid         7 of 7 items passed, 233 s
-  PASS  equiv        6 of 6 items passed, 289 s
-  PASS  mutants      2 of 2 items passed, 414 s
-  PASS  lvs          7 of 7 items passed, 544 s
-  PASS  macros       11 of 11 items passed, 553 s
-  PASS  parasitics   3 of 3 items passed, 811 s
-  PASS  electrical   13 of 13 items passed, 812 s
-  PASS  slack        36 of 36 items passed, 819 s
-  PASS  corners      11 of 11 items passed, 820 s
-  PASS  rtl          7 of 7 items passed, 1359 s
-  PASS  gatesim      24 of 24 items passed, 1390 s
-  PASS  drc          3 of 3 items passed, 1420 s
-  PASS  routing      6 of 6 items passed, 1574 s
-  PASS  power        3 of 3 items passed, 1893 s
-  PASS  exceptions   3 of 3 items passed, 1952 s
-  PASS  constrained  19 of 19 items passed, 1954 s
-  PASS  clocks       10 of 10 items passed, 1954 s
-  PASS  sdc          20 of 20 items passed, 1954 s
-  PASS  ir           2 of 2 items passed, 2177 s
+  PASS  structure    6 of 6 items passed, 94 s
+  PASS  placement    4 of 4 items passed, 160 s
+  PASS  bench        15 of 15 items passed, 262 s
+  PASS  grid         7 of 7 items passed, 328 s
+  PASS  crossings    2 of 2 items passed, 368 s
+  PASS  lvs          7 of 7 items passed, 817 s
+  PASS  coverage     3 of 3 items passed, 897 s
+  PASS  electrical   13 of 13 items passed, 1162 s
+  PASS  parasitics   3 of 3 items passed, 1168 s
+  PASS  corners      11 of 11 items passed, 1170 s
+  PASS  slack        36 of 36 items passed, 1172 s
+  PASS  equiv        6 of 6 items passed, 1326 s
+  PASS  macros       11 of 11 items passed, 1869 s
+  PASS  rtl          7 of 7 items passed, 2660 s
+  PASS  exceptions   3 of 3 items passed, 2662 s
+  PASS  constrained  19 of 19 items passed, 2663 s
+  PASS  clocks       10 of 10 items passed, 2663 s
+  PASS  sdc          20 of 20 items passed, 2664 s
+  PASS  power        3 of 3 items passed, 2684 s
+  PASS  routing      6 of 6 items passed, 3022 s
+  PASS  ir           2 of 2 items passed, 3102 s
+  PASS  gatesim      24 of 24 items passed, 3196 s
+  PASS  drc          3 of 3 items passed, 3383 s
+  PASS  mutants      2 of 2 items passed, 3478 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
-  N/A   goals        no [[goal]] has a bound
+  PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       19 figures were written to runs/signoff.csv, not compared
-  SIGNOFF PASS nnp_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: bench_neighbors_per_kcycle=968.6 bench_frame_neighbors_per_kcycle=927.7 bench_workload_start_ns=52202 bench_workload_end_ns=85296 bench_cycles=91194 bench_small_atoms_neighbors_per_kcycle=970.3 bench_single_record_cycles=300 synth_cells=84423 die_area_um2=43506 core_area_um2=41722 cell_area_um2=15806 wire_length_um=6.0216e+05 power_mw=67.173 period_ns=0.937 setup_slack_ns=0.026129 hold_slack_ns=0.008451 timed_endpoints=78422 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS nnp_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Top
 ---
 
-Engine route run 12, with the pending list and ``runs/signoff.csv`` as
-committed::
+Engine route run 16, commit ``3d41806``, run with ``--record``:
 
-  N/A   rebuilt      no [[rebuilt]] view is listed
+::
+
   N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  size         2 of 2 items passed, 46 s
-  PASS  design       14 of 14 items passed, 46 s
-  PASS  structure    7 of 7 items passed, 57 s
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  structure    7 of 7 items passed, 32 s
   N/A   antenna      the kit has no antenna rules
-  PASS  bench        16 of 16 items passed, 114 s
-  PASS  placement    4 of 4 items passed, 158 s
-  PASS  crossings    5 of 5 items passed, 184 s
-  PASS  coverage     3 of 3 items passed, 201 s
-  PASS  equiv        6 of 6 items passed, 213 s
-  PASS  grid         7 of 7 items passed, 272 s
-  OPEN  electrical   7 of 13 items passed, 423 s
-          fail slew/func/SS: 1 pins over; worst _081568_/A 0.3563 ns (at most 0.32) [open: slew 0.356 n...
-          fail slew/func/TT: 1 pins over; worst _081568_/A 0.353 ns (at most 0.32) [open: slew 0.356 ns...
-          fail slew/func/FF: 1 pins over; worst _081568_/A 0.3525 ns (at most 0.32) [open: slew 0.356 n...
-          fail slew/shift/SS: 1 pins over; worst _081568_/A 0.3563 ns (at most 0.32) [open: slew 0.356 ...
-          fail slew/shift/TT: 1 pins over; worst _081568_/A 0.353 ns (at most 0.32) [open: slew 0.356 n...
-          fail slew/shift/FF: 1 pins over; worst _081568_/A 0.3525 ns (at most 0.32) [open: slew 0.356 ...
-  PASS  parasitics   3 of 3 items passed, 423 s
-  PASS  slack        36 of 36 items passed, 429 s
-  PASS  corners      11 of 11 items passed, 429 s
-  PASS  macros       15 of 15 items passed, 707 s
-  PASS  gatesim      24 of 24 items passed, 746 s
-  OPEN  power        0 of 1 items passed, 981 s
-          error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above z...
-  OPEN  ir           0 of 1 items passed, 981 s
-          error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above z...
-  PASS  exceptions   3 of 3 items passed, 1044 s
-  PASS  constrained  19 of 19 items passed, 1044 s
-  PASS  clocks       16 of 16 items passed, 1044 s
-  PASS  sdc          21 of 21 items passed, 1045 s
-  PASS  mutants      2 of 2 items passed, 1102 s
-  PASS  routing      6 of 6 items passed, 1120 s
-  PASS  rtl          7 of 7 items passed, 1241 s
-  PASS  lvs          7 of 7 items passed, 1294 s
-  PASS  drc          3 of 3 items passed, 2324 s
+  PASS  design       14 of 14 items passed, 37 s
+  PASS  placement    4 of 4 items passed, 61 s
+  PASS  bench        16 of 16 items passed, 74 s
+  PASS  crossings    5 of 5 items passed, 105 s
+  PASS  coverage     3 of 3 items passed, 140 s
+  PASS  grid         7 of 7 items passed, 140 s
+  PASS  equiv        6 of 6 items passed, 175 s
+  PASS  parasitics   3 of 3 items passed, 288 s
+  PASS  electrical   13 of 13 items passed, 289 s
+  PASS  slack        36 of 36 items passed, 292 s
+  PASS  corners      11 of 11 items passed, 293 s
+  PASS  clocks       16 of 16 items passed, 691 s
+  PASS  exceptions   3 of 3 items passed, 691 s
+  PASS  constrained  19 of 19 items passed, 691 s
+  PASS  sdc          21 of 21 items passed, 695 s
+  PASS  gatesim      24 of 24 items passed, 713 s
+  PASS  macros       15 of 15 items passed, 714 s
+  PASS  routing      6 of 6 items passed, 862 s
+  PASS  power        4 of 4 items passed, 914 s
+  PASS  mutants      2 of 2 items passed, 940 s
+  PASS  rtl          7 of 7 items passed, 979 s
+  PASS  lvs          7 of 7 items passed, 1050 s
+  PASS  ir           2 of 2 items passed, 1137 s
+  PASS  drc          3 of 3 items passed, 2378 s
   PASS  levels       1 of 1 items passed, 0 s
-  PASS  goals        1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
-  PASS  record       21 of 21 items passed, 0 s
-  SIGNOFF OPEN nnp_engine (not signed off): 27 passed; open: power, ir, electrical; not applicable: fro...
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  figures: bench_neighbors_per_kcycle=968.6 bench_frame_neighbors_per_kcycle=927.7 bench_workload_start_ns=52202 bench_workload_end_ns=85296 bench_cycles=91194 bench_small_atoms_neighbors_per_kcycle=970.3 bench_single_record_cycles=300 synth_cells=47043 die_area_um2=2.2339e+05 core_area_um2=2.1928e+05 cell_area_um2=9458 wire_length_um=7.1998e+05 power_mw=314.95 period_ns=0.937 setup_slack_ns=0.034526 hold_slack_ns=0.008242 timed_endpoints=50849 exceptions=11 excepted_endpoints=373 max_delays_ns=0.937
+  SIGNOFF PASS nnp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The electrical row is the one slew pin of ``signoff/pending``, and power and
-ir are the ``tool:`` rows. The project's own IR check stands in for the
-top's drop (``engine-ir.rst``).
+The top's static drop is 1.680% on VDD and 1.651% on VSS against its 1.8%
+share, and the partition's 0.913% and 0.718% against 1.2%. The project's
+``make ir-total`` adds them to 2.593% and 2.369% against 3%.

@@ -6,18 +6,19 @@ nnp_engine,bench_single_record_cycles,300
 nnp_engine,bench_small_atoms_neighbors_per_kcycle,970.3
 nnp_engine,bench_workload_end_ns,85296.3
 nnp_engine,bench_workload_start_ns,52202.4
-nnp_engine,cell_area_um2,9683.02
+nnp_engine,cell_area_um2,9458
 nnp_engine,core_area_um2,219283
 nnp_engine,die_area_um2,223389
 nnp_engine,excepted_endpoints,373
 nnp_engine,exceptions,11
-nnp_engine,hold_slack_ns,0.010929
+nnp_engine,hold_slack_ns,0.008242
 nnp_engine,max_delays_ns,0.937
 nnp_engine,period_ns,0.937
-nnp_engine,setup_slack_ns,0.007618
+nnp_engine,power_mw,314.95
+nnp_engine,setup_slack_ns,0.034526
 nnp_engine,synth_cells,47043
 nnp_engine,timed_endpoints,50849
-nnp_engine,wire_length_um,721992
+nnp_engine,wire_length_um,719982
 nnp_partition,bench_cycles,91194
 nnp_partition,bench_frame_neighbors_per_kcycle,927.7
 nnp_partition,bench_neighbors_per_kcycle,968.6
