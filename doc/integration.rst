@@ -9,9 +9,8 @@ corner. The ports, registers and the drain protocol are given in
 "Logrunner-NNP specification".
 
 Coordinates are in µm from the block's southwest corner, with the block in R0.
-Figures of the top's layout come from engine-route 12 and are marked so. The
-top is being laid out again with ``u_part3`` in R0, and those figures will be
-updated from that layout. Figures of the partition come from partition-route 5.
+Figures of the top's layout come from engine-route 16, and figures of the
+partition from partition-route 5. Both are the base revision's layouts.
 
 Outline and notch
 -----------------
@@ -40,13 +39,13 @@ u_part2   (6.480, 2.160)       R0           the spine
 u_part3   (232.416, 2.160)     R0           the corner region
 ========  ===================  ===========  ===========================
 
-The origins are those of engine-route 12.
+The origins are those of engine-route 16.
 
 Pins
 ----
 
 The block has 277 signal pins, each a single shape on the die edge or on an
-edge of the notch. Positions are pin centers (engine-route 12).
+edge of the notch. Positions are pin centers (engine-route 16).
 
 ==================  ========================================  =====  ===============================  ====
 Edge                Ports                                     Layer  Position (µm)                    Pins
@@ -86,19 +85,18 @@ to every cell, and the two levels share it:
 Path                                   Share  VDD     VSS     Measured on
 =====================================  =====  ======  ======  =====================================
 partition, M5 pins to its cells        1.2%   0.913%  0.718%  partition-route 5, sign-off
-top, M7 pins to the partition pins     1.8%   1.518%  1.529%  engine-route 12, static check with
-and to its own cells                                          the workload's activity
-both levels                            3%     2.432%  2.247%
+top, M7 pins to the partition pins     1.8%   1.680%  1.651%  engine-route 16, sign-off
+and to its own cells
+both levels                            3%     2.593%  2.369%
 =====================================  =====  ======  ======  =====================================
 
 The drop in your grid down to the M7 pins is outside these 3%, so you must
 budget it on your side.
 
 For the grid, each partition draws 67.2 mW with its eight SRAMs (its sign-off,
-at the typical corner), the top's own cells 31.6 mW at the workload's activity
-(engine-route 12), and the top's five SRAMs about 1.5 mW each. That is about
-308 mW, or 0.49 A at 0.63 V. Every SRAM has a typical-only timing view, so
-these figures are estimates.
+at the typical corner), and the whole block 315.0 mW at the workload's
+activity (the top's sign-off on engine-route 16), or 0.50 A at 0.63 V. Every
+SRAM has a typical-only timing view, so these figures are estimates.
 
 Clocks
 ------
@@ -116,13 +114,13 @@ The two clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. Its clock trees are built and frozen, so you balance
 your tree to the clock pins. The block's insertion delay is the clock tree
 path of each clock pin in its Liberty views. At an input transition of 20 ps
-it reads (engine-route 12):
+it reads (engine-route 16):
 
 ==========  ================  ================  ================
 Clock       SS                TT                FF
 ==========  ================  ================  ================
-core_clk    440.8 to 562.8    345.7 to 426.1    289.9 to 355.4
-fab_clk     54.6 to 68.4      41.8 to 51.5      34.3 to 41.8
+core_clk    550.2 to 619.6    421.0 to 474.2    345.9 to 399.2
+fab_clk     122.6 to 163.2    97.1 to 121.0     81.5 to 96.7
 ==========  ================  ================  ================
 
 Values are in ps, shortest to longest path.
@@ -150,9 +148,9 @@ scan_in[16], scan_out[16]                             fab_clk   half the period,
 ====================================================  ========  ================================
 
 The constraints assume a BUFx2_ASAP7_75t_R driving each input and 4 fF on each
-output. The reference registers of engine-route 12 are
-``u_accum.g_bank[1].s2_sum[33]`` for ``core_clk`` and ``u_ahb.bus_addr[3]`` for
-``fab_clk``. Their names change with each layout, and the SDC views name the
+output. The reference registers of engine-route 16 are
+``u_fit.g_row[2].u_row.dot_prev[3]`` for ``core_clk`` and
+``u_bridge.u_alive_sync.q`` for ``fab_clk``. Their names change with each layout, and the SDC views name the
 current ones.
 
 The constraints hold these exceptions:
@@ -211,7 +209,7 @@ Each core chain runs through a segment of the top's registers and then one
 partition chain, and chains 4p to 4p + 3 end in ``u_part``\ *p*. A chain that
 inverts returns the complement of what was shifted in. A full load takes 5,434
 shift cycles, 54.3 µs at 10 ns. The chains were traced on the routed netlists
-of engine-route 12 and partition-route 5.
+of engine-route 16 and partition-route 5.
 
 Keep-outs
 ---------
