@@ -160,16 +160,16 @@ NBR_COUNT whether it is kept or dropped.
 The energy overflow bit (STATUS[4]) exists in the ECO 2 revision only. It
 is set by every atom whose raw energy e_raw lies outside −32768 to 32767,
 that is, whenever saturation changes the atom's energy. An e_raw of exactly
-−32768 or 32767 does not set it. The bit is set at the clock edge at which
-the fitting network puts out the saturated energy, which is 3 cycles before
-ATOM_COUNT counts the atom and 4 cycles before the energy reaches
-ENERGY_RUN. It stays set until you write 1 to it, or until a core reset. A
-write of 1 clears it one core cycle after the register block takes the
-write, which is well before the write completes on the bus. If an atom
-sets the bit at the same edge at which a write clears it, the bit stays 1,
-so no overflow is lost. Writing 0 to the bit, a fabric reset, the drain
-and the clear sweep leave it unchanged. In the base revision the bit reads
-0 and writes to it are ignored.
+−32768 or 32767 does not set it. The register block saturates the energy
+and sets the bit at the clock edge at which the atom's energy enters the
+sum's input register, 2 cycles before the energy reaches ENERGY_RUN. It stays
+set until you write 1 to it, or until a core reset. A write of 1 clears it at
+the edge at which the register block takes the write, which is well before
+the write completes on the bus. If an atom sets the bit at the same edge at
+which a write clears it, the bit stays 1, so no overflow is lost. Writing 0
+to the bit, a fabric reset, the drain and the clear sweep leave it
+unchanged. In the base revision the bit reads 0 and writes to it are
+ignored.
 
 Tables and weights
 ~~~~~~~~~~~~~~~~~~

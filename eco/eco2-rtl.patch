@@ -3,15 +3,26 @@ ECO 2: the atom energy saturates at 16 bits and sets STATUS[4]
 diff -ruN a/rtl/engine/engine_regs.sv b/rtl/engine/engine_regs.sv
 --- a/rtl/engine/engine_regs.sv
 +++ b/rtl/engine/engine_regs.sv
-@@ -26,6 +26,8 @@
+@@ -25,7 +25,7 @@
+   // Counters and energy
    input  logic             nbr_accepted,
    input  logic             energy_valid,
-   input  logic [15:0]      energy_value,
-+  input  logic             energy_overflow,
-+  output logic             energy_overflow_clear,
+-  input  logic [15:0]      energy_value,
++  input  logic [20:0]      energy_value,
  
    // Partition load bus
    output logic             cfg_valid,
+@@ -68,7 +68,9 @@
+   logic [1:0]  read_part;
+   logic [23:0] cutoff;
+   logic        energy_arrived;
+-  logic [15:0] energy_arrival;
++  logic [20:0] energy_arrival;
++  logic        energy_saturated;
++  logic        energy_overflow;
+   logic        energy_taken;
+   logic [15:0] energy_atom;
+   logic [15:0] energy_low;
 @@ -105,7 +107,7 @@
    always_comb begin
      case (req_addr[2:0])
@@ -21,36 +32,42 @@ diff -ruN a/rtl/engine/engine_regs.sv b/rtl/engine/engine_regs.sv
        REG_FRAME: register_rdata = {25'd0, frame};
        REG_ENERGY_RUN: register_rdata = energy_run;
        REG_ENERGY_FRAME: register_rdata = energy_frame;
-@@ -186,6 +188,16 @@
+@@ -246,7 +248,21 @@
+       energy_arrival <= energy_value;
      end
-   end
- 
-+  // Register the energy overflow clear, since the flag sits in the fitting
-+  // network
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      energy_overflow_clear <= 1'b0;
-+    end else begin
-+      energy_overflow_clear <= state == IDLE && req_valid && req_write && is_register && req_addr[2:0] == REG_STATUS && req_wdata[4];
+     if (energy_arrived) begin
+-      energy_atom <= energy_arrival;
++      energy_atom <= energy_saturated ? {energy_arrival[20], {15{!energy_arrival[20]}}} : energy_arrival[15:0];
 +    end
 +  end
 +
-   // Form the load bus command
-   always_ff @(posedge clk) begin
-     if (state == IDLE && req_valid) begin
++  // Saturate the atom energy at 16 bits, and keep a sticky flag of it. A new
++  // overflow wins over a clear in the same cycle, so that none is lost.
++  assign energy_saturated = energy_arrival[20:15] != {6{energy_arrival[15]}};
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      energy_overflow <= 1'b0;
++    end else if (energy_arrived && energy_saturated) begin
++      energy_overflow <= 1'b1;
++    end else if (state == IDLE && req_valid && req_write && is_register && req_addr[2:0] == REG_STATUS && req_wdata[4]) begin
++      energy_overflow <= 1'b0;
+     end
+   end
+ 
 diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
 --- a/rtl/engine/fit_net.sv
 +++ b/rtl/engine/fit_net.sv
-@@ -24,6 +24,8 @@
+@@ -23,7 +23,7 @@
+ 
    // Atom energy, one atom per pulse
    output logic             energy_valid,
-   output logic [15:0]      energy_value,
-+  output logic             energy_overflow,
-+  input  logic             energy_overflow_clear,
+-  output logic [15:0]      energy_value,
++  output logic [20:0]      energy_value,
  
    output logic             idle
  );
-@@ -88,7 +90,7 @@
+@@ -88,7 +88,7 @@
    logic [3:0]          slot_full;
    logic [3:0][7:0]     x_value;
    logic [3:0][15:0]    grad_value;
@@ -59,7 +76,7 @@ diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
    logic                inputs_done;
    logic                beat_ready;
  
-@@ -121,7 +123,7 @@
+@@ -121,7 +121,7 @@
    logic [63:0]         weight_word;
    logic [1:0]          w3_clk;
    logic [1:0][63:0]    w3;
@@ -68,7 +85,7 @@ diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
  
    logic [2:0]          operand_select;
    logic                m_bias;
-@@ -135,9 +137,11 @@
+@@ -135,10 +135,10 @@
  
    logic [3:0]          energy_pending;
    logic [3:0]          energy_pick;
@@ -76,13 +93,13 @@ diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
 +  logic [18:0]         energy_sum;
    logic                pick_valid;
 -  logic [15:0]         pick_energy;
+-  logic [15:0]         atom_energy;
 +  logic [18:0]         pick_energy;
 +  logic [20:0]         raw_energy;
-+  logic                energy_saturated;
-   logic [15:0]         atom_energy;
  
    // Convert descriptor values to inputs, x = sat8(D >>> 5)
-@@ -468,10 +472,10 @@
+   always_comb begin
+@@ -468,10 +468,10 @@
      assign w3[h] = stored;
    end
  
@@ -95,45 +112,24 @@ diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
      end
    end
  
-@@ -579,8 +583,17 @@
+@@ -579,12 +579,14 @@
      end
    end
  
 -  // Keep the low 16 bits, so that the atom energy wraps
 -  assign atom_energy = pick_energy + {b3, 4'd0};
-+  // Saturate the atom energy at 16 bits
++  // Keep the whole raw energy. The register block saturates it, one stage
++  // on, since the add, the range test and the clamp missed the period in one
++  // cycle.
 +  assign raw_energy = {{2{pick_energy[18]}}, pick_energy} + {b3[15], b3, 4'd0};
-+  assign energy_saturated = raw_energy[20:15] != {6{raw_energy[15]}};
-+
-+  always_comb begin
-+    if (energy_saturated) begin
-+      atom_energy = raw_energy[20] ? 16'h8000 : 16'h7FFF;
-+    end else begin
-+      atom_energy = raw_energy[15:0];
-+    end
-+  end
  
    always_ff @(posedge clk) begin
      if (pick_valid) begin
-@@ -588,6 +601,18 @@
+-      energy_value <= atom_energy;
++      energy_value <= raw_energy;
      end
    end
  
-+  // Sticky overflow flag. A new overflow wins over a clear in the same
-+  // cycle, so that none is lost.
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      energy_overflow <= 1'b0;
-+    end else if (pick_valid && energy_saturated) begin
-+      energy_overflow <= 1'b1;
-+    end else if (energy_overflow_clear) begin
-+      energy_overflow <= 1'b0;
-+    end
-+  end
-+
-   // Idle status
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
 diff -ruN a/rtl/engine/fit_row.sv b/rtl/engine/fit_row.sv
 --- a/rtl/engine/fit_row.sv
 +++ b/rtl/engine/fit_row.sv
@@ -158,30 +154,12 @@ diff -ruN a/rtl/engine/fit_row.sv b/rtl/engine/fit_row.sv
 diff -ruN a/rtl/engine/nnp_engine.sv b/rtl/engine/nnp_engine.sv
 --- a/rtl/engine/nnp_engine.sv
 +++ b/rtl/engine/nnp_engine.sv
-@@ -76,6 +76,8 @@
+@@ -75,7 +75,7 @@
+   logic       fit_idle;
    logic       accum_idle;
    logic       energy_valid;
-   logic [15:0] energy_value;
-+  logic       energy_overflow;
-+  logic       energy_overflow_clear;
+-  logic [15:0] energy_value;
++  logic [20:0] energy_value;
  
    // Load bus and weight port
    logic        cfg_valid;
-@@ -228,6 +230,8 @@
-     .nbr_accepted(nbr_accepted),
-     .energy_valid(energy_valid),
-     .energy_value(energy_value),
-+    .energy_overflow(energy_overflow),
-+    .energy_overflow_clear(energy_overflow_clear),
-     .cfg_valid   (cfg_valid),
-     .cfg_write   (cfg_write),
-     .cfg_addr    (cfg_addr),
-@@ -281,6 +285,8 @@
-     .wt_rdata    (wt_rdata),
-     .energy_valid(energy_valid),
-     .energy_value(energy_value),
-+    .energy_overflow(energy_overflow),
-+    .energy_overflow_clear(energy_overflow_clear),
-     .idle        (fit_idle)
-   );
- 
