@@ -382,7 +382,8 @@ pictures: $(PB)/2_place.def $(EB)/2_place.def $(PB)/6_final.def $(EB)/6_final.de
 SIGNOFF ?= signoff
 
 # Run the whole sign-off of each level, the partition first, since the top
-# reads its result. A failing level does not stop the next one or the
+# reads its result, then the same for the ECO revision, and write the
+# hand-off views. A failing level does not stop the next one or the
 # project's own checks; the target fails at the end.
 .PHONY: signoff signoff-partition signoff-engine
 signoff:
@@ -390,8 +391,12 @@ signoff:
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-engine
 	$(MAKE) own-checks || echo "own-checks" >> $(BUILD)/signoff.failed
+	$(MAKE) signoff-partition-eco
+	$(MAKE) signoff-engine-eco
+	$(MAKE) own-checks-eco || echo "own-checks-eco" >> $(BUILD)/signoff.failed
+	$(MAKE) views || echo "views" >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(cat $(BUILD)/signoff.failed)"; exit 1; fi
-	@echo "signoff: every level passed"
+	@echo "signoff: every level of both revisions passed"
 
 signoff-partition: $(PB)/6_final.def $(PB)/6_final.gds $(PARTITION_VIEWS) $(PB)/nnp_partition.lef
 	$(SIGNOFF) run signoff/nnp_partition.toml || echo "nnp_partition" >> $(BUILD)/signoff.failed
@@ -418,3 +423,5 @@ ci:
 include mk/checks.mk
 include mk/eco.mk
 include mk/views.mk
+include mk/eco_layout.mk
+include mk/eco_signoff.mk

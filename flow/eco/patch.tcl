@@ -1,0 +1,575 @@
+# Functional patch on a routed database
+
+# Find the net behind a reference of the patch: {port NAME}, {pin INST PIN}
+# or {net NAME}
+proc patch_net {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind name pin
+  switch $kind {
+    port {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        error "eco: no port $name"
+      }
+      set net [$port getNet]
+    }
+    pin {
+      set net [[[patch_inst $name] findITerm $pin] getNet]
+    }
+    net {
+      set net [$block findNet $name]
+    }
+    default {
+      error "eco: bad reference $reference"
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco: $reference has no net"
+  }
+  return $net
+}
+
+# The database keeps the brackets of flattened names escaped, as in
+# u_lane\[0\].count, so new names are written the same way
+proc database_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
+proc patch_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [database_name $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc patch_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  return $master
+}
+
+# Apply the patch written from the cone extraction. Returns a dict of the
+# new cells, the new registers with their clock sources, the pins moved to
+# new logic and the nets that lost them.
+proc apply_patch {file_name} {
+  set block [ord::get_db_block]
+  set file [open $file_name]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+
+  set cells {}
+  set flops {}
+  set moved {}
+  set old_nets {}
+  foreach words $lines {
+    switch [lindex $words 0] {
+      net {
+        set net [odb::dbNet_create $block [lindex $words 1]]
+        if {$net eq "NULL"} {
+          error "eco: net [lindex $words 1] exists already"
+        }
+        $net setSigType SIGNAL
+      }
+      cell {
+        lassign $words - name master
+        set inst [odb::dbInst_create $block [patch_master $master] $name]
+        if {$inst eq "NULL"} {
+          error "eco: instance $name exists already"
+        }
+        lappend cells $inst
+      }
+      flop {
+        lassign $words - name master source
+        set inst [odb::dbInst_create $block [patch_master $master] [database_name $name]]
+        if {$inst eq "NULL"} {
+          error "eco: register $name exists already"
+        }
+        lappend cells $inst
+        lappend flops [list $inst $source]
+      }
+      drive -
+      connect {
+        lassign $words - name pin reference
+        set iterm [[patch_inst $name] findITerm $pin]
+        if {[lindex $words 0] eq "drive"} {
+          $iterm connect [patch_net [list net $reference]]
+        } else {
+          $iterm connect [patch_net $reference]
+        }
+      }
+      endpoint {
+        lassign $words - name pin reference
+        set iterm [[patch_inst $name] findITerm $pin]
+        set old [$iterm getNet]
+        set net [patch_net $reference]
+        $iterm disconnect
+        $iterm connect $net
+        lappend old_nets [$old getName]
+        lappend moved [list $iterm [$old getName] [$net getName]]
+      }
+      port {
+        lassign $words - name reference
+        set port [$block findBTerm $name]
+        set old [$port getNet]
+        $port disconnect
+        $port connect [patch_net $reference]
+        lappend old_nets [$old getName]
+      }
+      default {
+        error "eco: cannot read patch line: $words"
+      }
+    }
+  }
+  puts "eco: [llength $cells] cells added, [llength $flops] of them registers, [llength $moved] pins moved to new logic"
+  return [dict create cells $cells flops $flops moved $moved old_nets $old_nets]
+}
+
+# Remove the logic left without loads behind the moved pins, and return the
+# names of the cells removed
+proc sweep_dead_logic {net_names} {
+  set block [ord::get_db_block]
+  set removed {}
+  set queue $net_names
+  while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq ""} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]] || [$driver isDoNotTouch]} {
+      continue
+    }
+
+    # A cell with two outputs, as a full adder, stays while either is read
+    set read 0
+    foreach iterm [$driver getITerms] {
+      set output [$iterm getNet]
+      if {![$iterm isOutputSignal] || $output eq "NULL" || $output eq $net} {
+        continue
+      }
+      if {[llength [$output getBTerms]] || [llength [$output getITerms]] > 1} {
+        set read 1
+      }
+    }
+    if {$read} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && [$iterm isInputSignal]} {
+        lappend queue [$input getName]
+      }
+    }
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+      odb::dbNet_destroy $output
+    }
+  }
+  puts "eco: [llength $removed] cells left without loads removed"
+  return $removed
+}
+
+# Pick the soft placement blockage nearest to the moved pins
+proc nearest_room {moved} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $moved {
+    set inst [[lindex $entry 0] getInst]
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $moved]
+  set center_x [expr {$sum_x / max($count, 1)}]
+  set center_y [expr {$sum_y / max($count, 1)}]
+  set best ""
+  set best_distance inf
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set distance [expr {abs([$box xCenter] - $center_x) + abs([$box yCenter] - $center_y)}]
+    if {$distance < $best_distance} {
+      set best $box
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: the database has no soft placement blockage to hold the new cells"
+  }
+  set room [list [$best xMin] [$best yMin] [$best xMax] [$best yMax]]
+  puts [format "eco: room at (%.3f, %.3f) to (%.3f, %.3f), %.1f um from the moved pins" \
+    {*}[lmap value $room { ord::dbu_to_microns $value }] [ord::dbu_to_microns $best_distance]]
+  return $room
+}
+
+# Start each new cell at the middle of the cells it connects, and repeat so
+# that chains of new cells spread along their way, then let the legalizer
+# move the new cells alone. A cell whose connections lie
+# within reach of the room is held inside it. One whose logic stands far
+# from the room stays beside that logic, since the wire across would cost
+# more than the room saves.
+proc place_new_cells {cells room reach} {
+  lassign $room x_low y_low x_high y_high
+  set reach [ord::microns_to_dbu $reach]
+  set new {}
+  foreach inst $cells {
+    dict set new [$inst getName] 1
+    $inst setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  set inside 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set inside 0
+    foreach inst $cells {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || ($pass == 0 && [dict exists $new [$neighbour getName]])} {
+            continue
+          }
+          lassign [$neighbour getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+      if {!$count} {
+        continue
+      }
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+      set room_x [expr {min(max($x, $x_low), $x_high - [[$inst getMaster] getWidth])}]
+      set room_y [expr {min(max($y, $y_low), $y_high - [[$inst getMaster] getHeight])}]
+      if {abs($x - $room_x) + abs($y - $room_y) <= $reach} {
+        set x $room_x
+        set y $room_y
+        incr inside
+      }
+      $inst setLocation $x $y
+    }
+  }
+  puts "eco: $inside of [llength $cells] new cells start in the room, the rest beside their logic"
+  legalize_only $cells
+}
+
+# Legalize the given cells with every other placed cell locked
+proc legalize_only {cells} {
+  set movable {}
+  foreach inst $cells {
+    dict set movable [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+# Leaf nets of the tree below a clock source: {port NAME} or {gate NAME}
+proc clock_leaves {source} {
+  set block [ord::get_db_block]
+  lassign $source kind name
+  if {$kind eq "port"} {
+    set root [[$block findBTerm $name] getNet]
+  } else {
+    set root [[[patch_inst $name] findITerm GCLK] getNet]
+  }
+  return [leaf_nets $root]
+}
+
+# Hang a new register on the leaf net of its clock source whose registers
+# lie nearest, and return that net
+proc hang_on_leaf {flop leaves} {
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set span [distance $inst $x $y]
+      if {$span < $best_distance} {
+        set best $net
+        set best_distance $span
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no clock leaf for [$flop getName]"
+  }
+  [$flop findITerm CLK] connect $best
+  puts [format "eco: %s clocked from leaf %s, next register %.1f um away" [$flop getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+  return [$best getName]
+}
+
+# Follow a net back through buffers and inverters to the cell that drives it
+proc chain_driver {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Insert a new register into the chain ahead of the nearest register of its
+# clock domain whose scan input comes from another register. Like every
+# scan flop of the kit, it passes QN on, so the chain's polarity turns once
+# more, as it does at each member.
+proc stitch_flop {flop leaves used} {
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $flop || [lsearch -exact $used [$inst getName]] >= 0 || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set span [distance $inst $x $y]
+      if {$span >= $best_distance} {
+        continue
+      }
+      set previous [chain_driver [[$inst findITerm SI] getNet]]
+      if {$previous eq "NULL" || ![string match SDFH* [[$previous getMaster] getName]]} {
+        continue
+      }
+      set best $inst
+      set best_distance $span
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no chain member in the clock domain of [$flop getName] to stitch it in front of"
+  }
+  set scan_in [$best findITerm SI]
+  set chain_net [$scan_in getNet]
+  [$flop findITerm SI] connect $chain_net
+  [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+  $scan_in disconnect
+  $scan_in connect [[$flop findITerm QN] getNet]
+  puts "eco: [$flop getName] stitched between [[chain_driver $chain_net] getName] and [$best getName]"
+  return [list [$best getName] [$chain_net getName]]
+}
+
+# Drop the wires of the given nets so that the router takes them anew, and
+# return the names of those that still exist
+proc drop_wires {net_names} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $names $name]} {
+      continue
+    }
+    dict set names $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict keys $names]
+}
+
+# Names of the nets on the pins of the given cells
+proc cell_nets {cells} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Worst setup and hold slack on the pins of the given cells
+proc cell_slacks {cells} {
+  set setup inf
+  set hold inf
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Worst setup and hold slack at each corner
+proc corner_slacks {} {
+  set slacks {}
+  foreach corner $::corners {
+    set options [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+    dict set slacks $corner [list [worst_slack -max {*}$options] [worst_slack -min {*}$options]]
+  }
+  return $slacks
+}
+
+# Cells within the given number of nets of the given ones. Registers,
+# macros and the clock tree stay out.
+proc neighbourhood {cells depth} {
+  set area {}
+  foreach inst $cells {
+    dict set area [$inst getName] $inst
+  }
+  set front $cells
+  for {set step 0} {$step < $depth} {incr step} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          set master [$neighbour getMaster]
+          if {[$master isBlock] || [regexp {^(SDFH|DFF|ICG|TAP|FILLER)} [$master getName]]
+              || [dict exists $area [$neighbour getName]]} {
+            continue
+          }
+          dict set area [$neighbour getName] $neighbour
+          lappend next $neighbour
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $area]
+}
+
+# Let repair touch the given cells and their nets alone, and return the
+# cells and nets it must leave, so that they can be freed again
+proc hold_outside {cells} {
+  set inside {}
+  set nets {}
+  foreach inst $cells {
+    dict set inside [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $inside [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# Cells that repair added or resized since a snapshot of the masters
+proc changed_cells {masters} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc master_snapshot {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Route in detail. A pin without access (DRT-1231) can stop the router on
+# nets that the change did not touch. The nets around the new cells then
+# lose their wires and the route runs once more.
+proc route_in_detail {top_layer report cells} {
+  set options [list -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $report -droute_end_iter 64]
+  if {![catch {detailed_route {*}$options} message]} {
+    return
+  }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: a pin without access stopped the route, the nets around the new cells are routed again"
+  global_route -start_incremental
+  drop_wires [cell_nets [neighbourhood $cells 1]]
+  global_route -end_incremental
+  detailed_route {*}$options
+}
