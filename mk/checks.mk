@@ -3,6 +3,8 @@
 include tools/checks.mk
 
 CB ?= $(BUILD)/checks
+# Source tree of the RTL checks; the ECO revision's is the patched copy
+BENCH_ROOT ?= .
 CHECK_CPUS ?= 0-3
 CHECK_SEEDS ?= 1,2,3
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -24,8 +26,8 @@ corner_libs = $(foreach vt,RVT LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 
 # Reset X check on the RTL, with the kit's clock-gate model
-xcheck_files_engine := $(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv rtl/partition/*.sv)) $(MACRO_MODELS) $(ICG_MODEL)
-xcheck_files_partition := $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv)) $(MACRO_MODELS) $(ICG_MODEL)
+xcheck_files_engine = $(sort $(wildcard $(addprefix $(BENCH_ROOT)/,rtl/common/*.sv rtl/engine/*.sv rtl/partition/*.sv))) $(MACRO_MODELS) $(ICG_MODEL)
+xcheck_files_partition = $(sort $(wildcard $(addprefix $(BENCH_ROOT)/,rtl/common/*.sv rtl/partition/*.sv))) $(MACRO_MODELS) $(ICG_MODEL)
 
 .PHONY: xcheck xcheck-engine xcheck-partition
 xcheck: xcheck-partition xcheck-engine
@@ -36,8 +38,6 @@ xcheck-partition xcheck-engine: xcheck-%:
 
 # Table-bank arbitration: a monitor on each partition's crossbar inside the
 # engine bench, and the crossbar alone with directed and random conflicts.
-# BENCH_ROOT points at another source tree, such as the ECO revision's.
-BENCH_ROOT ?= .
 BANK_RUNS ?= bank0 edge conflict
 bank_bench_files = $(addprefix $(BENCH_ROOT)/,$(shell $(PYTHON) -c 'import json; print(*json.load(open("$(BENCH_ROOT)/designs/nnp_engine.json"))["files"])') \
   $(addprefix sim/macros/,$(notdir $(MACRO_MODELS))) tb/nnp_engine_tb.sv tb/nnp_engine_bank_tb.sv) $(ICG_MODEL)
@@ -55,13 +55,16 @@ bench-banks:
 	exit $$status
 
 # Netlists and placement parasitics of the placed levels. They are written
-# afresh on each run and never rebuild the layout.
+# afresh on each run and never rebuild the layout. The ECO revision has no
+# placement of its own, so its checks read the routed layouts
+# (NETLIST_STAGE=6_final).
+NETLIST_STAGE ?= 2_place
 .PHONY: check-netlists check-parasitics
 check-netlists:
 	@mkdir -p $(CB)/partition $(CB)/engine
-	MACRO_LEFS="$(PARTITION_MACRO_LEFS)" NETLIST_DEF=$(PB)/2_place.def NETLIST_VERILOG=$(CB)/partition/2_place.v \
+	MACRO_LEFS="$(PARTITION_MACRO_LEFS)" NETLIST_DEF=$(PB)/$(NETLIST_STAGE).def NETLIST_VERILOG=$(CB)/partition/2_place.v \
 	$(call run_check_openroad,scripts/write_netlist.tcl) > $(CB)/partition/netlist.log 2>&1 || { tail -5 $(CB)/partition/netlist.log; exit 1; }
-	MACRO_LEFS="$(ENGINE_MACRO_LEFS)" NETLIST_DEF=$(EB)/2_place.def NETLIST_VERILOG=$(CB)/engine/2_place.v \
+	MACRO_LEFS="$(ENGINE_MACRO_LEFS)" NETLIST_DEF=$(EB)/$(NETLIST_STAGE).def NETLIST_VERILOG=$(CB)/engine/2_place.v \
 	$(call run_check_openroad,scripts/write_netlist.tcl) > $(CB)/engine/netlist.log 2>&1 || { tail -5 $(CB)/engine/netlist.log; exit 1; }
 
 check-parasitics:
@@ -146,7 +149,7 @@ ir-total:
 
 # Layout figures
 layout-figures:
-	$(PYTHON) scripts/layout_figures.py --level nnp_partition $(PB)/2_place.def --level nnp_engine $(EB)/2_place.def --max-slvt 25
+	$(PYTHON) scripts/layout_figures.py --level nnp_partition $(PB)/$(NETLIST_STAGE).def --level nnp_engine $(EB)/$(NETLIST_STAGE).def --max-slvt 25
 
 .PHONY: own-checks
 own-checks: xcheck bench-banks scan flat-timing ir-total layout-figures
