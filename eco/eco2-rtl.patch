@@ -3,29 +3,27 @@ ECO 2: the atom energy saturates at 16 bits and sets STATUS[4]
 diff -ruN a/rtl/engine/engine_regs.sv b/rtl/engine/engine_regs.sv
 --- a/rtl/engine/engine_regs.sv
 +++ b/rtl/engine/engine_regs.sv
-@@ -25,7 +25,8 @@
+@@ -25,7 +25,7 @@
    // Counters and energy
    input  logic             nbr_accepted,
    input  logic             energy_valid,
 -  input  logic [15:0]      energy_value,
-+  input  logic [18:0]      energy_value,
-+  input  logic [15:0]      energy_bias,
++  input  logic [20:0]      energy_value,
  
    // Partition load bus
    output logic             cfg_valid,
-@@ -68,7 +69,10 @@
+@@ -68,7 +68,9 @@
    logic [1:0]  read_part;
    logic [23:0] cutoff;
    logic        energy_arrived;
 -  logic [15:0] energy_arrival;
-+  logic [18:0] energy_arrival;
-+  logic [20:0] energy_raw;
++  logic [20:0] energy_arrival;
 +  logic        energy_saturated;
 +  logic        energy_overflow;
    logic        energy_taken;
    logic [15:0] energy_atom;
    logic [15:0] energy_low;
-@@ -105,7 +109,7 @@
+@@ -105,7 +107,7 @@
    always_comb begin
      case (req_addr[2:0])
        REG_CTRL: register_rdata = {26'd0, table_select, 2'd0, drain, enable};
@@ -34,20 +32,18 @@ diff -ruN a/rtl/engine/engine_regs.sv b/rtl/engine/engine_regs.sv
        REG_FRAME: register_rdata = {25'd0, frame};
        REG_ENERGY_RUN: register_rdata = energy_run;
        REG_ENERGY_FRAME: register_rdata = energy_frame;
-@@ -246,7 +250,23 @@
+@@ -246,7 +248,21 @@
        energy_arrival <= energy_value;
      end
      if (energy_arrived) begin
 -      energy_atom <= energy_arrival;
-+      energy_atom <= energy_saturated ? {energy_raw[20], {15{!energy_raw[20]}}} : energy_raw[15:0];
++      energy_atom <= energy_saturated ? {energy_arrival[20], {15{!energy_arrival[20]}}} : energy_arrival[15:0];
 +    end
 +  end
 +
-+  // Add b3 to the atom energy and saturate it at 16 bits, and keep a sticky
-+  // flag of the saturation. A new overflow wins over a clear in the same
-+  // cycle, so that none is lost. The bias holds still while the engine runs.
-+  assign energy_raw = {{2{energy_arrival[18]}}, energy_arrival} + {energy_bias[15], energy_bias, 4'd0};
-+  assign energy_saturated = energy_raw[20:15] != {6{energy_raw[15]}};
++  // Saturate the atom energy at 16 bits, and keep a sticky flag of it. A new
++  // overflow wins over a clear in the same cycle, so that none is lost.
++  assign energy_saturated = energy_arrival[20:15] != {6{energy_arrival[15]}};
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -62,17 +58,16 @@ diff -ruN a/rtl/engine/engine_regs.sv b/rtl/engine/engine_regs.sv
 diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
 --- a/rtl/engine/fit_net.sv
 +++ b/rtl/engine/fit_net.sv
-@@ -23,7 +23,8 @@
+@@ -23,7 +23,7 @@
  
    // Atom energy, one atom per pulse
    output logic             energy_valid,
 -  output logic [15:0]      energy_value,
-+  output logic [18:0]      energy_value,
-+  output logic [15:0]      energy_bias,
++  output logic [20:0]      energy_value,
  
    output logic             idle
  );
-@@ -88,7 +89,7 @@
+@@ -88,7 +88,7 @@
    logic [3:0]          slot_full;
    logic [3:0][7:0]     x_value;
    logic [3:0][15:0]    grad_value;
@@ -81,7 +76,7 @@ diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
    logic                inputs_done;
    logic                beat_ready;
  
-@@ -121,7 +122,7 @@
+@@ -121,7 +121,7 @@
    logic [63:0]         weight_word;
    logic [1:0]          w3_clk;
    logic [1:0][63:0]    w3;
@@ -90,7 +85,7 @@ diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
  
    logic [2:0]          operand_select;
    logic                m_bias;
-@@ -135,10 +136,9 @@
+@@ -135,10 +135,10 @@
  
    logic [3:0]          energy_pending;
    logic [3:0]          energy_pick;
@@ -100,6 +95,7 @@ diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
 -  logic [15:0]         pick_energy;
 -  logic [15:0]         atom_energy;
 +  logic [18:0]         pick_energy;
++  logic [20:0]         raw_energy;
  
    // Convert descriptor values to inputs, x = sat8(D >>> 5)
    always_comb begin
@@ -116,28 +112,24 @@ diff -ruN a/rtl/engine/fit_net.sv b/rtl/engine/fit_net.sv
      end
    end
  
-@@ -579,15 +579,17 @@
+@@ -579,12 +579,14 @@
      end
    end
  
 -  // Keep the low 16 bits, so that the atom energy wraps
 -  assign atom_energy = pick_energy + {b3, 4'd0};
--
-+  // Hand the picked row and b3 to the register block, which adds and
-+  // saturates them beside the energy sum. Added here, the sum's upper bits
-+  // missed the period on their way across u_part3.
++  // Keep the whole raw energy. The register block saturates it, one stage
++  // on, since the add, the range test and the clamp missed the period in one
++  // cycle.
++  assign raw_energy = {{2{pick_energy[18]}}, pick_energy} + {b3[15], b3, 4'd0};
+ 
    always_ff @(posedge clk) begin
      if (pick_valid) begin
 -      energy_value <= atom_energy;
-+      energy_value <= pick_energy;
++      energy_value <= raw_energy;
      end
    end
  
-+  assign energy_bias = b3;
-+
-   // Idle status
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
 diff -ruN a/rtl/engine/fit_row.sv b/rtl/engine/fit_row.sv
 --- a/rtl/engine/fit_row.sv
 +++ b/rtl/engine/fit_row.sv
@@ -162,29 +154,12 @@ diff -ruN a/rtl/engine/fit_row.sv b/rtl/engine/fit_row.sv
 diff -ruN a/rtl/engine/nnp_engine.sv b/rtl/engine/nnp_engine.sv
 --- a/rtl/engine/nnp_engine.sv
 +++ b/rtl/engine/nnp_engine.sv
-@@ -75,7 +75,8 @@
+@@ -75,7 +75,7 @@
    logic       fit_idle;
    logic       accum_idle;
    logic       energy_valid;
 -  logic [15:0] energy_value;
-+  logic [18:0] energy_value;
-+  logic [15:0] energy_bias;
++  logic [20:0] energy_value;
  
    // Load bus and weight port
    logic        cfg_valid;
-@@ -228,6 +229,7 @@
-     .nbr_accepted(nbr_accepted),
-     .energy_valid(energy_valid),
-     .energy_value(energy_value),
-+    .energy_bias(energy_bias),
-     .cfg_valid   (cfg_valid),
-     .cfg_write   (cfg_write),
-     .cfg_addr    (cfg_addr),
-@@ -281,6 +283,7 @@
-     .wt_rdata    (wt_rdata),
-     .energy_valid(energy_valid),
-     .energy_value(energy_value),
-+    .energy_bias(energy_bias),
-     .idle        (fit_idle)
-   );
- 
