@@ -12,11 +12,14 @@ gds = "build/eco/engine/6_final.gds"
 [frozen]
 start = "build/engine/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_fit.energy_overflow*", "u_regs.energy_overflow_clear*", "u_fit.b3[12]*", "u_fit.b3[13]*",
-  "u_fit.b3[14]*", "u_fit.b3[15]*", "u_fit.pick_energy[16]*", "u_fit.pick_energy[17]*", "u_fit.pick_energy[18]*",
-  "u_fit.g_row[*].u_row.energy_value[16]*", "u_fit.g_row[*].u_row.energy_value[17]*",
-  "u_fit.g_row[*].u_row.energy_value[18]*"]
-reason = "the overflow flag, its clear and the widened energy bits are new registers of ECO 2 and join existing clock leaves"
+except = ["u_fit.b3[12]*", "u_fit.b3[13]*", "u_fit.b3[14]*", "u_fit.b3[15]*",
+  "u_fit.energy_value[16]*", "u_fit.energy_value[17]*", "u_fit.energy_value[18]*", "u_fit.energy_value[19]*",
+  "u_fit.energy_value[20]*", "u_fit.g_row[*].u_row.energy_value[16]*", "u_fit.g_row[*].u_row.energy_value[17]*",
+  "u_fit.g_row[*].u_row.energy_value[18]*", "u_fit.pick_energy[16]*", "u_fit.pick_energy[17]*",
+  "u_fit.pick_energy[18]*", "u_regs.energy_arrival[16]*", "u_regs.energy_arrival[17]*",
+  "u_regs.energy_arrival[18]*", "u_regs.energy_arrival[19]*", "u_regs.energy_arrival[20]*",
+  "u_regs.energy_overflow*"]
+reason = "the overflow flag and the widened energy bits are new registers of ECO 2 and join existing clock leaves"
 
 # The change's own targets: ECO 2 adds or moves at most 400 cells
 [[goal]]
