@@ -8,7 +8,7 @@ failing case, its severity, the fix, and the testbench run (named by its
 plusargs) or run record that covers it. The status column is filled from the
 runs. A bench result is from the engine testbench under Verilator at commit
 6872e79, where all 12 runs pass from zero, all-ones and three random start
-states. A finding whose proof needs a layout run beyond placement reads "open:
+states. Rows L1 and L2 come from the layout runs after RTL freeze. A finding whose proof needs a layout run beyond placement reads "open:
 routing".
 
 .. list-table::
@@ -184,6 +184,25 @@ routing".
      - ``+test=edge`` (a 70-record atom with 10 beyond the cutoff),
        ``+test=cutoff``
      - fixed, passes (bench, 6872e79)
+   * - L1
+     - ``u_part3`` placed MY faces the spine, but every unit it talks to stands
+       in the corner region, so all its links cross it on M6 besides the other
+       partitions' links, and 579 wires pack the partition's north and south
+       ends on adjacent tracks. Their coupling alone breaks the slew limit
+       (0.356 to 0.384 ns against 0.32 ns).
+     - serious
+     - ``u_part3`` turned R0 to face the corner region, and global routing
+       given half the M6 tracks over the partitions, so the crossings spread.
+     - engine-route 13 to 16, whole sign-off of engine-route 16
+     - fixed, no slew over the limit
+   * - L2
+     - The reset inputs' delay referred to a register's clock arrival while
+       their bound ignores clock latency, so the 937 ps bound left about
+       170 ps from the pin.
+     - serious
+     - The bound counts from the pin.
+     - engine-route 14 (-161.2 ps), engine-route 16
+     - fixed
 
 Mutants without a better test
 -----------------------------
