@@ -81,6 +81,8 @@ Records
   delay that the partitions' views ask for, and the crossing-wire ECO.
 - ``engine-ir.rst``: the top's static IR drop from the project's own
   check, and the grid change that it asked for.
+- ``eco.rst``: ECO 1 on the partition and ECO 2 on the top, the three RTL
+  arrangements of ECO 2, and their sign-off.
 - ``signoff-excerpts.rst``: the result lines of each level's last sign-off;
   ``signoff/`` holds their whole output, and the output lines of the
   project's flat timing (``flat-timing.txt``) and IR sum (``ir-total.txt``)
@@ -90,5 +92,7 @@ Pictures: ``partition-placement.png`` and ``engine-placement.png`` show the
 placement density of the last placement run of each level,
 ``partition-route.png`` and ``engine-route.png`` the routed layouts, and
 ``partition-congestion.png`` and ``engine-congestion.png`` the gcells over
-capacity after global routing (the top's lie in the spine where the four
-partitions meet, and at the inner corner).
+capacity after global routing (the top's, of engine-route 16, lie in the
+spine where the four partitions meet, and along ``u_part3``'s pin edge where
+the crossing wires enter the corner region; all of them against the halved
+M6 capacity, with free tracks).

@@ -95,4 +95,30 @@ so the room lies 367 um from the logic that changed. The fix that was not
 tried is to place the new cells at the pick register, so that only the
 16 to 21 finished bits cross the partition, as in the base revision.
 
-ECO2_SIGNOFF
+The equivalence check proves the routed ECO 2 netlist equal to the patched
+RTL (``make eco-equivalence-engine``: EQUIVALENT, exit 0). The whole
+sign-off of the ECO revision's top, with the ECO 1 partition's views and
+GDS, ends open on the two listed items::
+
+  OPEN  slack        35 of 36 items passed, 365 s
+          fail setup/func/SS: -0.065306 ns (at least 0), u_fit.pick_energy[4]$_DFFE_PP_/QN to
+          u_fit.energy_value[20]$_DFFE_PP_/D; 4 of 25360 endpoints miss, by 0.1561 ns in all
+  PASS  frozen       6 of 6 items passed, 434 s
+  PASS  ir           2 of 2 items passed, 1180 s
+  figures: ... power_mw=315.12 period_ns=0.937 setup_slack_ns=-0.065306 hold_slack_ns=0.008228 ... eco_cells=533
+  SIGNOFF OPEN nnp_engine_eco (not signed off): 28 passed; open: slack, goals
+
+============================== =========== ============ ===========
+Figure                          Base        ECO 2        Limit
+============================== =========== ============ ===========
+cells added / removed           —           497 / 33
+cells resized / moved           —           174 / 36
+cells added or moved            —           533          400
+setup, sign-off (SS)            +34.5 ps    -65.3 ps     >= 0
+hold, sign-off                  +8.2 ps     +8.2 ps      >= 0
+IR drop VDD / VSS               1.680% /    1.680% /     1.8%
+                                1.651%      1.651%
+============================== =========== ============ ===========
+
+Not run: a placement of ECO 2's new cells by timing with every other cell
+locked, and a register for the output stage beside the weight memory.

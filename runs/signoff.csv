@@ -19,6 +19,27 @@ nnp_engine,setup_slack_ns,0.034526
 nnp_engine,synth_cells,47043
 nnp_engine,timed_endpoints,50849
 nnp_engine,wire_length_um,719982
+nnp_engine_eco,bench_cycles,91146
+nnp_engine_eco,bench_frame_neighbors_per_kcycle,929
+nnp_engine_eco,bench_neighbors_per_kcycle,970.6
+nnp_engine_eco,bench_single_record_cycles,300
+nnp_engine_eco,bench_small_atoms_neighbors_per_kcycle,973.5
+nnp_engine_eco,bench_workload_end_ns,85251.3
+nnp_engine_eco,bench_workload_start_ns,52202.4
+nnp_engine_eco,cell_area_um2,9515.81
+nnp_engine_eco,core_area_um2,219283
+nnp_engine_eco,die_area_um2,223389
+nnp_engine_eco,eco_cells,533
+nnp_engine_eco,excepted_endpoints,373
+nnp_engine_eco,exceptions,11
+nnp_engine_eco,hold_slack_ns,0.008228
+nnp_engine_eco,max_delays_ns,0.937
+nnp_engine_eco,period_ns,0.937
+nnp_engine_eco,power_mw,315.119
+nnp_engine_eco,setup_slack_ns,-0.065306
+nnp_engine_eco,synth_cells,47112
+nnp_engine_eco,timed_endpoints,50969
+nnp_engine_eco,wire_length_um,727108
 nnp_partition,bench_cycles,91194
 nnp_partition,bench_frame_neighbors_per_kcycle,927.7
 nnp_partition,bench_neighbors_per_kcycle,968.6
@@ -38,3 +59,23 @@ nnp_partition,setup_slack_ns,0.026129
 nnp_partition,synth_cells,84423
 nnp_partition,timed_endpoints,78422
 nnp_partition,wire_length_um,602156
+nnp_partition_eco,bench_cycles,91146
+nnp_partition_eco,bench_frame_neighbors_per_kcycle,929
+nnp_partition_eco,bench_neighbors_per_kcycle,970.6
+nnp_partition_eco,bench_single_record_cycles,300
+nnp_partition_eco,bench_small_atoms_neighbors_per_kcycle,973.5
+nnp_partition_eco,bench_workload_end_ns,85251.3
+nnp_partition_eco,bench_workload_start_ns,52202.4
+nnp_partition_eco,cell_area_um2,15812.9
+nnp_partition_eco,core_area_um2,41721.7
+nnp_partition_eco,die_area_um2,43505.8
+nnp_partition_eco,eco_cells,135
+nnp_partition_eco,excepted_endpoints,0
+nnp_partition_eco,exceptions,2
+nnp_partition_eco,hold_slack_ns,0.008449
+nnp_partition_eco,period_ns,0.937
+nnp_partition_eco,power_mw,67.189
+nnp_partition_eco,setup_slack_ns,0.024514
+nnp_partition_eco,synth_cells,84153
+nnp_partition_eco,timed_endpoints,78426
+nnp_partition_eco,wire_length_um,603153
