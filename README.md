@@ -14,15 +14,17 @@ in `doc/integration.rst`.
 
 ## Status
 
-The base revision is **signed off**: the whole sign-off ends SIGNOFF PASS
-at both levels, on partition-route 5 and engine-route 16, and the project's
-own checks pass on them, with one listed miss of the bench (below). The ECO revision is not signed off. The ECO 1 partition's whole sign-off
-ends SIGNOFF PASS, with 135 cells added or moved of its 250. The ECO 2 top
-ends SIGNOFF OPEN: 28 checks pass, and slack and the change's cell goal are open. It misses setup by about 63 ps on the widened energy add,
-whose new cells stand between the fitting network's pick register in the
-corner region and its energy register in the spine, and its 533 cells added
-or moved exceed the change's 400. Both stand in `signoff/pending` with their
-cause. Release 1.0 is therefore not declared.
+The design is **not signed off**. In the base revision the whole sign-off
+ends SIGNOFF PASS at both levels, on partition-route 5 and engine-route 16,
+and the project's own checks pass but one: the bank monitor's run on the
+`conflict` case, which fails because that case produces no bank conflict
+(below). In the ECO revision the ECO 1 partition's whole sign-off ends
+SIGNOFF PASS, with 135 cells added or moved of its 250, and the ECO 2 top's
+ends SIGNOFF OPEN: 28 checks pass, and it misses setup by 65.3 ps at SS on
+the widened energy add, whose new cells stand between the fitting network's
+pick register in the corner region and its energy register in the spine, and
+its 533 cells added or moved exceed the change's 400. Each miss stands in
+`signoff/pending` with its cause. Release 1.0 is therefore not declared.
 
 Figures come from the layouts named in the last column (records under
 `runs/`) and the whole sign-off runs in `runs/signoff/`, made with the flow
@@ -56,7 +58,7 @@ an estimate.
 Open items, in short (each with its figure in `signoff/pending` where a
 check fails):
 
-- ECO 2 at the top misses setup by about 63 ps at SS and adds or moves 533
+- ECO 2 at the top misses setup by 65.3 ps at SS and adds or moves 533
   cells against 400. The reserved room beside the weight memory lies 367 um
   from the fitting network's output stage, which the placer put near the
   spine, and the new adder cells stand between its two registers, over
