@@ -29,13 +29,15 @@ puts "eco: start slacks (setup hold) $start_slacks"
 
 # Apply the patch and place the new cells in the room beside the weight
 # memory. A cell whose logic lies over 40 um from the room stays beside its
-# logic.
+# logic, and never starts over a partition: the energy add's inputs come from
+# the corner region and its register stands in the spine, so its cells start
+# at the partition's edge on the side of their drivers.
 remove_fillers
 global_route -start_incremental
 set patch [apply_patch $::env(ECO_PATCH)]
 set new_cells [dict get $patch cells]
 set room [nearest_room [dict get $patch moved]]
-place_new_cells $new_cells $room 40.0
+place_new_cells $new_cells $room 40.0 {u_part0 u_part1 u_part2 u_part3}
 global_connect
 
 # Clock the new registers from a leaf and stitch them into the chains
@@ -68,9 +70,11 @@ puts "eco: worst slack at the new cells (setup hold) [cell_slacks $new_cells]"
 
 # Repair the neighbourhood of the new logic where the change costs slack,
 # in up to two rounds. Every other cell and net is held, and only what
-# repair touched moves. The margins are those of the top's crossing-wire stage.
+# repair touched moves. The margins are those of the top's crossing-wire
+# stage, whose hold margin of 5 ps covers the largest difference between
+# the flow's and sign-off's hold slack found on the top (4.1 ps).
 set setup_margin 2
-set hold_margin 10
+set hold_margin 5
 for {set round 1} {$round <= 2} {incr round} {
   lassign [cell_slacks $new_cells] new_setup new_hold
   if {$new_setup >= $setup_margin && $new_hold >= $hold_margin} {

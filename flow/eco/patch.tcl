@@ -237,19 +237,37 @@ proc nearest_room {moved} {
 # within reach of the room is held inside it. One whose logic stands far
 # from the room stays beside that logic, since the wire across would cost
 # more than the room saves.
-proc place_new_cells {cells room reach} {
+#
+# A middle that falls on one of the instances in keep_off (hardened blocks
+# that the cells' wires cross) moves to that block's nearest edge on the
+# side of the cell's drivers. The legalizer would otherwise take the cell
+# to whatever row is free, up to half the block away on either side, and a
+# path whose ends lie on two sides of the block then crosses it twice. At
+# the drivers' edge the path crosses it once, with the whole logic before
+# the crossing.
+proc place_new_cells {cells room reach {keep_off {}}} {
   lassign $room x_low y_low x_high y_high
   set reach [ord::microns_to_dbu $reach]
+  set blocks {}
+  foreach name $keep_off {
+    set box [[patch_inst $name] getBBox]
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set new {}
   foreach inst $cells {
     dict set new [$inst getName] 1
     $inst setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
     $inst setPlacementStatus PLACED
   }
+  set beside [place_beside_siblings $cells $new $blocks]
   set inside 0
   for {set pass 0} {$pass < 20} {incr pass} {
     set inside 0
+    set snapped 0
     foreach inst $cells {
+      if {[dict exists $beside [$inst getName]]} {
+        continue
+      }
       set sum_x 0
       set sum_y 0
       set count 0
@@ -274,6 +292,13 @@ proc place_new_cells {cells room reach} {
       }
       set x [expr {$sum_x / $count}]
       set y [expr {$sum_y / $count}]
+      if {[llength $blocks]} {
+        set point [off_blocks $inst $x $y $blocks]
+        if {$point ne ""} {
+          lassign $point x y
+          incr snapped
+        }
+      }
       set room_x [expr {min(max($x, $x_low), $x_high - [[$inst getMaster] getWidth])}]
       set room_y [expr {min(max($y, $y_low), $y_high - [[$inst getMaster] getHeight])}]
       if {abs($x - $room_x) + abs($y - $room_y) <= $reach} {
@@ -285,7 +310,209 @@ proc place_new_cells {cells room reach} {
     }
   }
   puts "eco: $inside of [llength $cells] new cells start in the room, the rest beside their logic"
+  if {[llength $blocks]} {
+    puts "eco: $snapped new cells moved off [join $keep_off {, }] to their drivers' side in the last pass"
+  }
   legalize_only $cells
+}
+
+# A new register that widens an existing one (u_fit.b3[15] beside
+# u_fit.b3[0] to [11]) starts at the middle of that register's other bits,
+# which stand where the placer put the logic that they share. When a
+# hardened block stands between those bits and the existing logic that
+# feeds the register's data input, it starts beside that logic instead, so
+# that the new logic before it, which has no cycle to spare, stays on one
+# side of the block, and the wire across the block moves to its output.
+# Returns the names of the registers so placed; the others start as any new
+# cell.
+proc bit_key {name} {
+  if {[regexp {^(.*)\\\[[0-9]+\\\](.*)$} $name -> head tail]} {
+    return "$head\[*\]$tail"
+  }
+  return ""
+}
+
+proc place_beside_siblings {cells new blocks} {
+  set wanted {}
+  foreach inst $cells {
+    if {[[$inst getMaster] isSequential]} {
+      set key [bit_key [$inst getName]]
+      if {$key ne ""} {
+        dict set wanted $key {}
+      }
+    }
+  }
+  set sites {}
+  if {[dict size $wanted]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[dict exists $new $name] || ![string match {*\\\[*} $name]} {
+        continue
+      }
+      set key [bit_key $name]
+      if {[dict exists $wanted $key] && [[$inst getMaster] isSequential]} {
+        dict lappend sites $key [$inst getLocation]
+      }
+    }
+  }
+  set placed {}
+  set across 0
+  foreach inst $cells {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set key [bit_key [$inst getName]]
+    if {$key eq "" || ![dict exists $sites $key]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set locations [dict get $sites $key]
+    foreach location $locations {
+      lassign $location x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $locations]}]
+    set y [expr {$sum_y / [llength $locations]}]
+    set data [data_middle $inst $new]
+    if {$data ne "" && [crosses_blocks [list $x $y] $data $blocks]} {
+      lassign $data x y
+      set point [off_blocks $inst $x $y $blocks]
+      if {$point ne ""} {
+        lassign $point x y
+      }
+      incr across
+    }
+    $inst setLocation $x $y
+    dict set placed [$inst getName] 1
+  }
+  puts "eco: [dict size $placed] new registers start beside the other bits of the register they widen,\
+    $across of them beside their data logic across a block instead"
+  return $placed
+}
+
+# The middle of the existing cells that feed a register's data, found
+# backwards through new logic, and "" without any. New registers end the
+# search.
+proc data_middle {flop new} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set seen [dict create [$flop getName] 1]
+  set queue [list $flop]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+          continue
+        }
+        set driver [$other getInst]
+        set name [$driver getName]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        if {![dict exists $new $name]} {
+          lassign [$driver getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        } elseif {![[$driver getMaster] isSequential]} {
+          lappend queue $driver
+        }
+      }
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# Whether the straight line between two points runs over one of the blocks
+proc crosses_blocks {from to blocks} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  for {set step 0} {$step <= 64} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / 64.0}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / 64.0}]
+    foreach box $blocks {
+      lassign $box b_x_low b_y_low b_x_high b_y_high
+      if {$x > $b_x_low && $x < $b_x_high && $y > $b_y_low && $y < $b_y_high} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The middle of the cells that drive a cell's inputs, or "" without any
+proc driver_middle {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [$other getInst] ne $inst} {
+        lassign [[$other getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# If (x, y) lies on one of the blocks, return the point just outside that
+# block's edge nearest to the cell's drivers; else ""
+proc off_blocks {inst x y blocks} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach box $blocks {
+    lassign $box b_x_low b_y_low b_x_high b_y_high
+    if {$x + $width <= $b_x_low || $x >= $b_x_high || $y + $height <= $b_y_low || $y >= $b_y_high} {
+      continue
+    }
+    set toward [driver_middle $inst]
+    if {$toward eq ""} {
+      set toward [list $x $y]
+    }
+    lassign $toward t_x t_y
+    set best ""
+    set best_distance inf
+    foreach candidate [list \
+        [list [expr {$b_x_low - $width}] $y] [list $b_x_high $y] \
+        [list $x [expr {$b_y_low - $height}]] [list $x $b_y_high]] {
+      lassign $candidate c_x c_y
+      set distance [expr {abs($c_x - $t_x) + abs($c_y - $t_y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  return ""
 }
 
 # Legalize the given cells with every other placed cell locked
