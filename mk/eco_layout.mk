@@ -106,7 +106,8 @@ $(ECO_EB)/eco.patch: $(ECO_EB)/cone.stamp
 	@mv $@.tmp $@
 	@grep -h "changed and\|copied\|PASS" $(ECO_EB)/logs/cone.log | cut -c1-160
 
-$(ECO_EB)/eco.stamp: $(ECO_EB)/cone.stamp FORCE
+# The partition's stamp is read here, so it is brought up to date first
+$(ECO_EB)/eco.stamp: $(ECO_EB)/cone.stamp $(ECO_PB)/eco.stamp FORCE
 	$(call stamp,$(ECO_EB)/cone.stamp $(ECO_ENGINE_START)/final.stamp $(ECO_PB)/eco.stamp flow/eco/engine.tcl $(ECO_STAGE_SCRIPTS),$(LAYOUT_CORNERS))
 
 # The top places the patched partition's views; ECO 1 moves no pin, so the
