@@ -29,14 +29,14 @@ nnp_engine_eco,bench_workload_start_ns,52202.4
 nnp_engine_eco,cell_area_um2,9515.81
 nnp_engine_eco,core_area_um2,219283
 nnp_engine_eco,die_area_um2,223389
-nnp_engine_eco,eco_cells,533
+nnp_engine_eco,eco_cells,259
 nnp_engine_eco,excepted_endpoints,373
 nnp_engine_eco,exceptions,11
-nnp_engine_eco,hold_slack_ns,0.008228
+nnp_engine_eco,hold_slack_ns,0.00824
 nnp_engine_eco,max_delays_ns,0.937
 nnp_engine_eco,period_ns,0.937
 nnp_engine_eco,power_mw,315.119
-nnp_engine_eco,setup_slack_ns,-0.065306
+nnp_engine_eco,setup_slack_ns,0.020487
 nnp_engine_eco,synth_cells,47112
 nnp_engine_eco,timed_endpoints,50969
 nnp_engine_eco,wire_length_um,727108
