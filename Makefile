@@ -390,10 +390,10 @@ signoff:
 	@rm -f $(BUILD)/signoff.failed
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-engine
-	$(MAKE) own-checks || echo "own-checks" >> $(BUILD)/signoff.failed
+	$(MAKE) -k own-checks || echo "own-checks" >> $(BUILD)/signoff.failed
 	$(MAKE) signoff-partition-eco
 	$(MAKE) signoff-engine-eco
-	$(MAKE) own-checks-eco || echo "own-checks-eco" >> $(BUILD)/signoff.failed
+	$(MAKE) -k own-checks-eco || echo "own-checks-eco" >> $(BUILD)/signoff.failed
 	$(MAKE) views || echo "views" >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(cat $(BUILD)/signoff.failed)"; exit 1; fi
 	@echo "signoff: every level of both revisions passed"

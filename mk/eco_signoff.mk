@@ -29,5 +29,5 @@ signoff-engine-eco: eco2-engine
 	$(SIGNOFF) run signoff/nnp_engine_eco.toml || echo "nnp_engine_eco" >> $(BUILD)/signoff.failed
 
 own-checks-eco: eco-tree
-	$(MAKE) own-checks BENCH_ROOT=$(ECO_TREE) CB=$(BUILD)/checks-eco PB=$(ECO_PB) EB=$(ECO_EB) NETLIST_STAGE=6_final \
+	$(MAKE) -k own-checks BENCH_ROOT=$(ECO_TREE) CB=$(BUILD)/checks-eco PB=$(ECO_PB) EB=$(ECO_EB) NETLIST_STAGE=6_final \
 	  PARTITION_RUN=nnp_partition_eco ENGINE_RUN=nnp_engine_eco
