@@ -236,18 +236,20 @@ ECO 2   top        The atom energy saturates to 16 bits instead of wrapping, and
                    value. In the base revision STATUS[4] reads 0.
 ======  =========  ==================================================================
 
-Each change sits in a room that the base floorplan reserves for it
-("Logrunner-NNP specification", section Room for the late changes), so the
-outline, the pins and the supply straps are meant to stay as in the base. The
-netlists, parasitics, timing views and GDS differ. Compare the sizes and pins
-that the checks of ``make views`` print for both revisions before you take the
-ECO views.
+ECO 1 sits in the room that the base floorplan reserves for it beside the
+bank arbiter ("Logrunner-NNP specification", section Room for the late
+changes). ECO 2's new cells stand mostly beside the fitting network's
+output stage and the register block, on both sides of ``u_part3``, since the
+placer put that stage's energy register in the spine, away from its room.
+The outline, the pins, the supply straps and the clock trees' cells stay as
+in the base in both levels; the netlists, parasitics, timing views and GDS
+differ. Compare the sizes and pins that the checks of ``make views`` print
+for both revisions before you take the ECO views.
 
-Every figure in this document comes from the base revision. The partition's
-base layout passes sign-off. The top's base layout passes DRC, LVS and timing
-in sign-off, with one slew pin at 0.356 ns against 0.32 ns over ``u_part3``.
-Sign-off does not run power and IR drop at the top, and the static check above
-stands in for it there.
+Every figure in this document comes from the base revision, whose two
+layouts pass the whole sign-off, power and static IR drop at the top
+included. The ECO revision's layouts pass it too; their figures are in the
+README and ``runs/eco.rst``.
 
 Views
 -----

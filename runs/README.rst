@@ -60,7 +60,10 @@ the views of partition-route 5, as run 5 does. The figures of runs 11 and
 12 are those after their ECO stage. From engine route run 13 on, global
 routing has half the M6 tracks over the partitions, so the overflow column
 counts against that reduced capacity and every such edge still has free
-tracks. Run 16 is the base revision's layout.
+tracks. Run 16 is the base revision's layout. Both base layouts were
+built again from the committed files in an empty build folder before the
+last whole sign-off (commit ``42bd501``), and gave the figures of
+partition-route 5 and engine-route 16 in every column above.
 Partition route run 1 rests on the RTL before commit ``abe57ec``, runs 2 to
 4 on ``abe57ec`` and run 5 on ``6872e79``; the engine's route runs rest on
 the RTL of the same time, with the partition views of the route run before
@@ -82,11 +85,13 @@ Records
 - ``engine-ir.rst``: the top's static IR drop from the project's own
   check, and the grid change that it asked for.
 - ``eco.rst``: ECO 1 on the partition and ECO 2 on the top, the three RTL
-  arrangements of ECO 2, and their sign-off.
-- ``signoff-excerpts.rst``: the result lines of each level's last sign-off;
+  arrangements of ECO 2, the placement of its new cells, and their
+  sign-off.
+- ``signoff-excerpts.rst``: the result lines of the last whole sign-off
+  of each level and revision;
   ``signoff/`` holds their whole output, and the output lines of the
-  project's flat timing (``flat-timing.txt``) and IR sum (``ir-total.txt``)
-  on the same layouts.
+  project's flat timing (``flat-timing.txt``, ``flat-timing-eco.txt``) and
+  IR sum (``ir-total.txt``, ``ir-total-eco.txt``) on the same layouts.
 
 Pictures: ``partition-placement.png`` and ``engine-placement.png`` show the
 placement density of the last placement run of each level,

@@ -91,34 +91,97 @@ region's west edge) through the widened add to ``u_fit.energy_value``
 The plan put the room for ECO 2 beside the weight memory, where the fitting
 network's output stage was expected. The placer put that stage's energy
 register in the spine instead, next to the register block that reads it,
-so the room lies 367 um from the logic that changed. The fix that was not
-tried is to place the new cells at the pick register, so that only the
-16 to 21 finished bits cross the partition, as in the base revision.
+so the room lies 367 um from the logic that changed.
+
+Placement of the new cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three arrangements above shared the stage's placement of the new
+cells, and that placement was the cause of their misses. Each new cell
+started at the middle of the cells it connects. The add's cells, with their
+inputs in the corner region and their loads in the spine, started over
+``u_part3``, and the legalizer took them to free rows far off. New register
+bits whose only connections were new cells or wide nets never left the
+reserved room: four bits of ``b3`` and one of ``pick_energy`` stood 88 to
+370 um from the register's other bits. The routed ECO then read -780 ps,
+and repair added about 340 buffers.
+
+The stage now starts no new cell over a partition: a middle there moves to
+the partition's edge on the side of the cell's drivers. A new bit of an
+existing register starts at the middle of the register's other bits, or,
+where a partition stands between those bits and the existing logic that
+feeds the new bit, beside that logic, so that the new logic before the
+register stays on one side and the crossing moves to the register's
+output, whose next stage has the whole cycle. Hold is repaired with the
+top's margin of 5 ps (the largest difference found between the flow's and
+sign-off's hold at the top, 4.1 ps) instead of 10. Three tries on the
+second RTL arrangement, each a run of ``make eco2-engine`` on engine-route
+16, in this order:
+
+====================================================== ========= ========== ===========
+ECO 2 placement                                        Routed    Repaired   Cells added
+                                                       (SS,      (SS, flow) or moved
+                                                       flow)
+====================================================== ========= ========== ===========
+new cells off the partitions, registers as before      -703.6 ps +5.7 ps    451
+and new register bits beside their other bits          -880.0 ps -173.4 ps  277
+and beside their data logic across a partition         -313.2 ps +10.3 ps   259
+====================================================== ========= ========== ===========
+
+In the second try the five new bits of ``u_fit.energy_value`` stood in the
+spine beside bits 0 to 15, so the widened carry and the 220 um crossing over
+``u_part3`` fell into one cycle, captured by the spine's clock 75 ps before
+the corner region's (-173.4 ps). In the third they stand in the corner
+region beside the add, and ``u_regs.energy_arrival`` in the spine takes them
+across the partition one cycle on. The third stands (commit ``42bd501``)::
+
+  eco: 29 new registers start beside the other bits of the register they widen, 5 of them beside their data logic across a block instead
+  eco: 21 of 154 new cells start in the room, the rest beside their logic
+  eco: 28 new cells moved off u_part0, u_part1, u_part2, u_part3 to their drivers' side in the last pass
+  eco: routed slacks (setup hold) slow {-313.25 24.70} fast {217.80 8.48}
+  eco: repair changed 212 of 5166 cells near the new logic
+  eco: repaired slacks (setup hold) slow {10.27 24.70} fast {217.87 8.49}
+  eco: 154 cells added, 33 removed, 0 routing violations
+  eco_cells: 259 cells added or moved, limit 400
+  eco_cells: PASS
+
+ECO 1 takes the same stage script. Its new register has no other bits, and
+no partition lies in its way, so its layout is unchanged (135 cells added or
+moved, +23.4 ps).
 
 The equivalence check proves the routed ECO 2 netlist equal to the patched
-RTL (``make eco-equivalence-engine``: EQUIVALENT, exit 0). The whole
+RTL again (``make eco-equivalence-engine``: EQUIVALENT, exit 0). The whole
 sign-off of the ECO revision's top, with the ECO 1 partition's views and
-GDS, ends open on the two listed items::
+GDS, passes (``runs/signoff/nnp_engine_eco.txt``)::
 
-  OPEN  slack        35 of 36 items passed, 365 s
-          fail setup/func/SS: -0.065306 ns (at least 0), u_fit.pick_energy[4]$_DFFE_PP_/QN to
-          u_fit.energy_value[20]$_DFFE_PP_/D; 4 of 25360 endpoints miss, by 0.1561 ns in all
-  PASS  frozen       6 of 6 items passed, 434 s
-  PASS  ir           2 of 2 items passed, 1180 s
-  figures: ... power_mw=315.12 period_ns=0.937 setup_slack_ns=-0.065306 hold_slack_ns=0.008228 ... eco_cells=533
-  SIGNOFF OPEN nnp_engine_eco (not signed off): 28 passed; open: slack, goals
+  PASS  electrical   13 of 13 items passed, 517 s
+  PASS  slack        36 of 36 items passed, 531 s
+  PASS  frozen       6 of 6 items passed, 628 s
+  PASS  power        4 of 4 items passed, 1474 s
+  PASS  ir           2 of 2 items passed, 1759 s
+  PASS  drc          3 of 3 items passed, 3791 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS nnp_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The worst setup path at SS is now ``u_fit.weight_word[9]`` to a product
+register of row 0 (+20.5 ps against the base's +34.5 ps), since the four new
+bits of ``b3`` load the weight word's nets. The worst slew is 0.308 ns, at
+``u_fit.b3[15]``'s data pin, against 0.32 ns.
 
 ============================== =========== ============ ===========
 Figure                          Base        ECO 2        Limit
 ============================== =========== ============ ===========
-cells added / removed           —           497 / 33
-cells resized / moved           —           174 / 36
-cells added or moved            —           533          400
-setup, sign-off (SS)            +34.5 ps    -65.3 ps     >= 0
+cells added / removed           —           246 / 33
+cells resized / moved           —           100 / 13
+cells added or moved            —           259          400
+setup, sign-off (SS)            +34.5 ps    +20.5 ps     >= 0
 hold, sign-off                  +8.2 ps     +8.2 ps      >= 0
+worst slew, sign-off            0.284 ns    0.308 ns     0.32 ns
+power, sign-off                 314.95 mW   315.08 mW
 IR drop VDD / VSS               1.680% /    1.680% /     1.8%
                                 1.651%      1.651%
 ============================== =========== ============ ===========
 
-Not run: a placement of ECO 2's new cells by timing with every other cell
-locked, and a register for the output stage beside the weight memory.
+The first whole run of the ECO 2 top was stopped by the machine's memory
+limit during its gate-level simulation, while four flat-timing runs ran
+beside it; the run above is the second, run alone.

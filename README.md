@@ -14,31 +14,35 @@ in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. In the base revision the whole sign-off
-ends SIGNOFF PASS at both levels, on partition-route 5 and engine-route 16,
-and the project's own checks pass but one: the bank monitor's run on the
-`conflict` case, which fails because that case produces no bank conflict
-(below). In the ECO revision the ECO 1 partition's whole sign-off ends
-SIGNOFF PASS, with 135 cells added or moved of its 250, and the ECO 2 top's
-ends SIGNOFF OPEN: 28 checks pass, and it misses setup by 65.3 ps at SS on
-the widened energy add, whose new cells stand between the fitting network's
-pick register in the corner region and its energy register in the spine, and
-its 533 cells added or moved exceed the change's 400. Each miss stands in
-`signoff/pending` with its cause. Release 1.0 is therefore not declared.
+**Release 1.0**, with figures from the layouts and whole sign-off runs of
+commit `42bd501`. The whole sign-off
+ends SIGNOFF PASS at every level of both revisions: the base partition
+(partition-route 5), the base top (engine-route 16), the ECO 1 partition and
+the ECO 2 top. The project's own checks pass on both revisions but for one
+run, the bank monitor on the `conflict` case, which fails because that case
+produces no bank conflict (below). Until that run passes, the design is
+**not signed off**.
+
+`make signoff` rebuilt every layout from the committed files in an empty
+build folder and ran the base levels' sign-off. Its later steps, the ECO
+revision's sign-off and the own checks of both revisions, ran as the same
+make targets in two chains side by side, to fit the session, so no single
+`make signoff` has yet run from start to end.
 
 Figures come from the layouts named in the last column (records under
-`runs/`) and the whole sign-off runs in `runs/signoff/`, made with the flow
-and RTL of commit `3d41806`; the ECO revision's come from commit `e184874` (the ECO 2 RTL that stands).
-Every SRAM has a typical-only timing view, so every slack and power figure is
-an estimate.
+`runs/`) and the whole sign-off runs in `runs/signoff/`. The base layouts
+rest on the flow and RTL of commit `3d41806`, the ECO layouts on the ECO
+stage of commit `42bd501` and the ECO RTL of commit `e184874`. Every SRAM
+has a typical-only timing view, so every slack and power figure is an
+estimate.
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Setup, SS with 5% OCV, core clock 937 ps | slack >= 0 | partition +26.1 ps, top +34.5 ps | partition +24.5 ps, top **-65.3 ps** (open) | whole sign-off |
+| Setup, SS with 5% OCV, core clock 937 ps | slack >= 0 | partition +26.1 ps, top +34.5 ps | partition +24.5 ps, top +20.5 ps | whole sign-off |
 | Hold, SS and FF | slack >= 0 | partition +8.5 ps, top +8.2 ps | partition +8.4 ps, top +8.2 ps | whole sign-off |
-| Flat timing across the levels | slack >= 0 | func SS +34.2/+24.1 ps, func FF +222.5/+8.2, shift SS +390.4/+24.1, shift FF +656.9/+8.2 (setup/hold) | ECO_FLAT | own check `flat-timing` on the sign-off's netlists and parasitics |
+| Flat timing across the levels | slack >= 0 | func SS +34.2/+24.1 ps, func FF +222.5/+8.2, shift SS +390.4/+24.1, shift FF +656.9/+8.2 (setup/hold) | func SS +20.5/+24.3 ps, func FF +221.0/+8.2, shift SS +390.4/+24.3, shift FF +656.9/+8.2 | own check `flat-timing` on the sign-off's netlists and parasitics |
 | Fabric clock 400 MHz, shift mode 100 MHz | slack >= 0 | met at both levels | same | whole sign-off |
-| Slew, SS to FF | <= 0.32 ns | partition 0.261 ns, top 0.284 ns | partition 0.261 ns, top 0.284 ns | whole sign-off |
+| Slew, SS to FF | <= 0.32 ns | partition 0.261 ns, top 0.284 ns | partition 0.261 ns, top 0.308 ns | whole sign-off |
 | Static IR drop, partition share | <= 1.2% | 0.913% (VDD), 0.718% (VSS) | 0.913%, 0.718% | partition sign-off |
 | Static IR drop, top share | <= 1.8% | 1.680% (VDD), 1.651% (VSS) | 1.680%, 1.651% | top sign-off |
 | Static IR drop, both levels per rail | <= 3% | 2.593% (VDD), 2.369% (VSS) | 2.593%, 2.369% | own check `ir-total` |
@@ -51,23 +55,21 @@ an estimate.
 | SLVT share | <= 25% of cells | 0% | 0% | own check `layout-figures` |
 | Outline | partition <= 43,506 um2, top <= 223,389 um2 | 43,505.8 and 223,388.9 um2 | same | sign-off goals |
 | DRC, LVS | clean | clean at both levels | same | whole sign-off |
-| Cells added or moved by the ECO | partition <= 250, top <= 400 | | partition 135, top **533** (open) | own count `eco_cells.py` and the sign-off's frozen check |
+| Cells added or moved by the ECO | partition <= 250, top <= 400 | | partition 135, top 259 | own count `eco_cells.py` and the sign-off's frozen check |
+| Scan shift through every chain | every chain | 4 chains a partition, 17 at the top | same | own check `scan` |
+| Four-state reset | no unknown control output | partition and top, 3 seeds | same | own check `xcheck` |
 | Partition cells | 30,000 planned, corrected to about 84,000 | 84,062 | 83,934 | partition sign-off |
 | Top cells of its own | 17,000 planned, corrected to about 47,000 | 46,852 | 46,921 | top sign-off |
 
-Open items, in short (each with its figure in `signoff/pending` where a
-check fails):
+Open items and known limits, in short (`signoff/pending` has each failing
+check with its figure):
 
-- ECO 2 at the top misses setup by 65.3 ps at SS and adds or moves 533
-  cells against 400. The reserved room beside the weight memory lies 367 um
-  from the fitting network's output stage, which the placer put near the
-  spine, and the new adder cells stand between its two registers, over
-  `u_part3`. Three RTL arrangements were routed (`runs/eco.rst`); placing
-  the new cells at the pick register was not tried.
 - The bank monitor's run on the `conflict` case fails because that case
-  produces no bank conflict at all. Arbitration is checked on the `bank0`
-  and `edge` cases, with about 500 conflicts per partition, and by the
-  crossbar's own bench.
+  produces no bank conflict at all: it starts lane 1 one cycle behind lane 0
+  in the same segment, so the lanes stay one bank apart. Arbitration is
+  checked on the `bank0` and `edge` cases, with about 500 conflicts per
+  partition, and by the crossbar's own bench. The run stays in as a listed
+  miss in both revisions.
 - The fitting network serves one atom per partition per 208-cycle pass, so
   the rate target holds from about 52 neighbors per atom and not below.
 - The sign-off's register comparison of the top passes, but 640 of its
@@ -75,9 +77,11 @@ check fails):
   random cycles rather than a proof.
 - Three mutants of the partition survive, reasoned unobservable at the
   ports in `doc/design_review.rst`.
-- ECO 2 adds 26 registers where the requirements estimate two, since the
+- ECO 2 adds 30 registers where the requirements estimate two, since the
   saturation needs the whole raw energy, which the base revision cut to
-  16 bits in the fitting network's rows.
+  16 bits in the fitting network's rows. Most of its new cells stand beside
+  the fitting network's logic rather than in the room reserved for them,
+  which lies 367 um away (`runs/eco.rst`).
 
 The flow is the project's own Tcl steps with OpenROAD commands, run by the
 router named in `tools/README.rst`, rather than OpenROAD-flow-scripts' make
