@@ -26,7 +26,7 @@ produces no bank conflict (below). Until that run passes, the design is
 `make signoff` rebuilt every layout from the committed files in an empty
 build folder and ran the base levels' sign-off. Its later steps, the ECO
 revision's sign-off and the own checks of both revisions, ran as the same
-make targets in two chains side by side, to fit the session, so no single
+make targets in two chains side by side, to save time, so no single
 `make signoff` has yet run from start to end.
 
 Figures come from the layouts named in the last column (records under
