@@ -71,6 +71,7 @@
       "+test=small_atoms",
       "+test=edge",
       "+test=conflict",
+      "+test=lanes_apart",
       "+test=bank0",
       "+test=multiframe",
       "+test=reset_core",
@@ -78,7 +79,9 @@
       "+test=busy_access",
       "+test=latency",
       "+test=cutoff",
-      "+test=tiny"
+      "+test=tiny",
+      "+test=ctrl_drain",
+      "+test=drain_open"
     ],
     "timescale": "1ns/1ps"
   },

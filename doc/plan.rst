@@ -452,7 +452,9 @@ record a cycle. If R records are accepted from cycle c₁ (the first) to cycle c
 give one neighbor per four cycles per partition and one per cycle for the
 engine. A bank conflict stalls the losing lane for one cycle, and the two lanes
 then walk the banks out of phase until one of them starts a new neighbor. With
-random distances about 3% of the rate is lost to conflicts (estimate).
+random distances about 3% of the rate is lost to conflicts (968.6 neighbors
+per kcycle in the workload run). With a conflict at nearly every neighbor
+start, as in the ``conflict`` run, the port rate falls to 916.5.
 
 The whole-frame rate counts from the first record accepted to the last force
 record sent, so it includes the drain. After the last record the tail is the
@@ -922,7 +924,7 @@ descriptor (first beat) to last gradient beat     ≤ 424 cycles    422 cycles (
 neighbors_per_kcycle, workload run                ≥ 950           968.6
 whole-frame rate with drain                       —               927.9
 rate at 52 neighbors per atom (small_atoms run)   ≥ 950           970.3
-latency, record to first G                        ≤ 18 cycles     15 cycles (stages of the RTL)
+latency, record to first G                        ≤ 18 cycles     15 cycles (``make bench-budget``)
 single record to first force record (latency      ≤ 531 cycles    297 to 300 cycles
 run)
 ================================================  ==============  ==========================================
@@ -940,8 +942,30 @@ atom energies that leave 16 bits in both directions, from the ``energy``
 case, in ``edge``. The ``latency`` run accepts records in the very cycle the
 drain bit is set and the cycle after, and checks that the next new-atom
 record is held until the sweep ends. A bank monitor on each partition's
-crossbar checks lane 0's priority in the ``bank0`` and ``edge`` runs, and the
-crossbar's own bench forces conflicts directly. No bench run covers a CTRL
-write during a drain, a drain written with CTRL.enable at 0 while an atom is
-open, or ENERGY_RUN's wrap at 32 bits, which needs more than 65,536
-full-scale atoms.
+crossbar (``make bench-banks``) counts the conflicts and checks the grant, the
+winning address and the held request in the ``bank0``, ``edge``, ``workload``
+and ``conflict`` runs, and the crossbar's own bench forces conflicts directly.
+The ``conflict`` case gives each neighbor a segment whose first bank is the
+one that the other lane asks for in that cycle, so the lanes meet at every
+neighbor start. Which lane lost the last conflict decides where the lanes
+stand, so the case generator follows a cycle model of both lanes and the
+arbiter, and the ECO revision takes the run from its own case
+(``conflict_alternating``). The run must see at least 500 conflicts in every
+partition (720 in the base revision, 767 in the ECO revision, against about
+2,000 in the 32,768-record workload). The old stimulus, with every neighbor in
+one segment, stays in as ``lanes_apart``, where the lanes stay one bank apart
+and the monitor expects no conflict. The ``ctrl_drain`` run writes
+CTRL twice while a sweep runs, once with the drain bit and once without, and
+changes enable and the table select each time. It checks the sweep's force
+records, the CTRL readback, and that the next frame waits for the enable. The
+``drain_open`` run writes the drain with CTRL.enable at 0 while the frame's
+last atom is half sent, and checks that no record is taken and no sweep
+starts for 2,000 cycles after the other atoms, and that the forces match the
+model with the whole atom in the old frame once the engine is enabled again.
+ENERGY_RUN's wrap at 32 bits needs more than 65,536 full-scale atoms, so the
+``energy_wrap`` run forces the sum to a start just short of the wrap before
+each frame (upward and downward through 2³¹, and through 2³² as an unsigned
+carry) and compares ENERGY_RUN and ENERGY_FRAME with the model. It forces a
+register by its name in the RTL, so it runs in a wrapper bench of its own
+(``make bench-wrap``) and not in the sign-off bench, which also runs on
+netlists.

@@ -38,7 +38,7 @@ xcheck-partition xcheck-engine: xcheck-%:
 
 # Table-bank arbitration: a monitor on each partition's crossbar inside the
 # engine bench, and the crossbar alone with directed and random conflicts.
-BANK_RUNS ?= bank0 edge conflict
+BANK_RUNS ?= bank0 edge conflict lanes_apart workload
 bank_bench_files = $(addprefix $(BENCH_ROOT)/,$(shell $(PYTHON) -c 'import json; print(*json.load(open("$(BENCH_ROOT)/designs/nnp_engine.json"))["files"])') \
   $(addprefix sim/macros/,$(notdir $(MACRO_MODELS))) tb/nnp_engine_tb.sv tb/nnp_engine_bank_tb.sv) $(ICG_MODEL)
 
@@ -53,6 +53,49 @@ bench-banks:
 	    --simulator "$(call check_sim,nnp_engine_bank_tb,$(bank_bench_files) +test=$$run +cases=$(BENCH_ROOT)/tests/cases)" || status=1; \
 	done; \
 	exit $$status
+
+# Forward budget: each record timed from nbr_* to its first G at the
+# contraction array, inside the engine bench. The fault run adds register
+# stages to the ingress of a copy of the RTL and must see the budget fail.
+BUDGET_RUNS ?= latency workload edge
+BUDGET_FAULT_RUN ?= latency
+budget_bench_files = $(addprefix $(1)/,$(shell $(PYTHON) -c 'import json; print(*json.load(open("$(BENCH_ROOT)/designs/nnp_engine.json"))["files"])')) \
+  $(addprefix $(BENCH_ROOT)/,$(addprefix sim/macros/,$(notdir $(MACRO_MODELS))) tb/nnp_engine_tb.sv tb/nnp_engine_budget_tb.sv) $(ICG_MODEL)
+
+.PHONY: bench-budget bench-budget-fault
+bench-budget:
+	@mkdir -p $(CB)/budget
+	@status=0; \
+	for run in $(BUDGET_RUNS); do \
+	  $(pinned) $(PYTHON) scripts/run_sim.py budget-$$run --pass-line "BENCH PASS" --timeout 900 --logs $(CB)/budget \
+	    --simulator "$(call check_sim,nnp_engine_budget_tb,$(call budget_bench_files,$(BENCH_ROOT)) +test=$$run +cases=$(BENCH_ROOT)/tests/cases)" || status=1; \
+	  grep -h "budget: \|forward budget" $(CB)/budget/budget-$${run}_seed1.log || status=1; \
+	done; \
+	exit $$status
+
+bench-budget-fault:
+	@rm -rf $(CB)/budget-fault
+	@mkdir -p $(CB)/budget-fault
+	@cp -r $(BENCH_ROOT)/rtl $(CB)/budget-fault/rtl
+	patch -p1 --batch --forward --fuzz=0 --quiet -d $(CB)/budget-fault < $(BENCH_ROOT)/tests/cases/budget_extra_stage.patch
+	@if $(pinned) $(PYTHON) scripts/run_sim.py budget-fault-$(BUDGET_FAULT_RUN) --pass-line "BENCH PASS" --timeout 900 --logs $(CB)/budget-fault \
+	    --simulator "$(call check_sim,nnp_engine_budget_tb,$(call budget_bench_files,$(CB)/budget-fault) +test=$(BUDGET_FAULT_RUN) +cases=$(BENCH_ROOT)/tests/cases)"; then \
+	  echo "bench-budget-fault: FAIL, the monitor passed the RTL with extra ingress stages"; exit 1; \
+	fi
+	@grep "ERROR.*forward budget:" $(CB)/budget-fault/budget-fault-$(BUDGET_FAULT_RUN)_seed1.log \
+	  || { echo "bench-budget-fault: FAIL, the run failed without a budget message"; exit 1; }
+	@echo "bench-budget-fault: PASS, the monitor caught the extra stages"
+
+# ENERGY_RUN's wrap at 32 bits, from starts that a wrapper forces into the
+# register. The wrapper names the register inside the RTL, so this run stays
+# out of the sign-off bench, which also runs on netlists.
+wrap_bench_files = $(filter-out %/nnp_engine_bank_tb.sv,$(bank_bench_files)) $(BENCH_ROOT)/tb/nnp_engine_wrap_tb.sv
+
+.PHONY: bench-wrap
+bench-wrap:
+	@mkdir -p $(CB)/wrap
+	$(pinned) $(PYTHON) scripts/run_sim.py energy-wrap --pass-line "BENCH PASS" --timeout 600 --logs $(CB)/wrap \
+	  --simulator "$(call check_sim,nnp_engine_wrap_tb,$(wrap_bench_files) +test=energy_wrap +cases=$(BENCH_ROOT)/tests/cases)"
 
 # Netlists and placement parasitics of the placed levels. They are written
 # afresh on each run and never rebuild the layout. The ECO revision has no
@@ -151,5 +194,9 @@ ir-total:
 layout-figures:
 	$(PYTHON) scripts/layout_figures.py --level nnp_partition $(PB)/$(NETLIST_STAGE).def --level nnp_engine $(EB)/$(NETLIST_STAGE).def --max-slvt 25
 
-.PHONY: own-checks
-own-checks: xcheck bench-banks scan flat-timing ir-total layout-figures
+# Checks on the sources, on the layouts, and on the sign-off's own outputs
+.PHONY: own-checks own-checks-rtl own-checks-layout own-checks-signoff
+own-checks-rtl: xcheck bench-banks bench-wrap bench-budget bench-budget-fault
+own-checks-layout: scan layout-figures
+own-checks-signoff: flat-timing ir-total
+own-checks: own-checks-rtl own-checks-layout own-checks-signoff

@@ -341,7 +341,9 @@ def buffer_fill(rnd, rc2, slots, first):
     return records
 
 
-def case_conflict(rnd):
+# All neighbors in one segment. The head issues neighbors one a cycle, so lane 1 starts one cycle behind
+# lane 0, and both walk the banks in the same order one bank apart: no conflict ever happens.
+def case_lanes_apart(rnd):
     segment = 40
     accept = lambda r2: (r2 >> 17) == segment
     low = math.sqrt(segment << 17)
@@ -350,6 +352,70 @@ def case_conflict(rnd):
     for i in range(0, 48):
         records += atom_records(i, [(other_atom(rnd, i), random_vector(rnd, low, high, accept)) for _ in range(64)])
     return nm.RC2_DEFAULT, [records]
+
+
+# Two lanes walk the table banks one channel a cycle, channel c of segment s in bank (s + c) mod 4. A conflict
+# stalls the loser for one cycle, after which the lanes stay one bank apart until one of them starts a new
+# neighbor. Each new neighbor therefore gets a segment whose first bank is the bank that the other lane asks
+# for in that neighbor's first cycle, so that the lanes meet again at every start. Which lane lost the last
+# conflict decides where the other lane stands, so the segments follow a cycle model of the two lanes and the
+# revision's arbiter: lane 0 first in the base revision, the loser of the last conflict first in ECO 1. The
+# model assumes that the head always has a kept neighbor waiting, which holds while the lanes are slower than
+# the port, and that a partition's lanes are idle before its first atom.
+CONFLICT_ATOMS = 48
+
+
+def conflict_segments(rnd, count, alternating):
+    """Segments of `count` neighbors of one partition in issue order, and the number of conflicts that the
+    cycle model expects."""
+    valid, bank, channel = [False, False], [0, 0], [0, 0]
+    lead = 0
+    segments = []
+    conflicts = 0
+    while len(segments) < count or any(valid):
+        clash = valid[0] and valid[1] and bank[0] == bank[1]
+        if clash:
+            winner = lead if alternating else 0
+            grant = [lane == winner for lane in range(2)]
+            conflicts += 1
+            lead = 1 - winner
+        else:
+            grant = list(valid)
+        ready = [not valid[lane] or (channel[lane] == 7 and grant[lane]) for lane in range(2)]
+        for lane in range(2):
+            if grant[lane]:
+                valid[lane] = channel[lane] != 7
+                channel[lane] += 1
+                bank[lane] = (bank[lane] + 1) % 4
+        if len(segments) < count and any(ready):
+            lane = 0 if ready[0] else 1
+            other = 1 - lane
+            target = bank[other] if valid[other] else rnd.randrange(4)
+            segments.append(4 * rnd.randrange(8, 12) + target)
+            valid[lane], bank[lane], channel[lane] = True, target, 0
+    return segments, conflicts
+
+
+def conflict_case(rnd, alternating):
+    per_partition = [conflict_segments(rnd, CONFLICT_ATOMS // 4 * nm.NEIGHBOR_LIMIT, alternating)
+                     for _ in range(4)]
+    print("conflict case (%s priority): the cycle model expects %s conflicts in partitions 0 to 3" % (
+        "alternating" if alternating else "fixed", ", ".join(str(conflicts) for _, conflicts in per_partition)))
+    records = []
+    for i in range(CONFLICT_ATOMS):
+        segments = per_partition[i % 4][0]
+        start = i // 4 * nm.NEIGHBOR_LIMIT
+        records += atom_records(i, [(other_atom(rnd, i), vector_in_segment(rnd, segment))
+                                    for segment in segments[start:start + nm.NEIGHBOR_LIMIT]])
+    return nm.RC2_DEFAULT, [records]
+
+
+def case_conflict(rnd):
+    return conflict_case(rnd, alternating=False)
+
+
+def case_conflict_alternating(rnd):
+    return conflict_case(rnd, alternating=True)
 
 
 def case_bank0(rnd):
@@ -551,9 +617,81 @@ def case_energy(rnd):
     return nm.RC2_DEFAULT, frames
 
 
+# Two short frames for the control runs. Each ends on an atom of 24 records, which a drain can split, and the
+# neighbors stay in segments 0 to 7 to keep the load short.
+CONTROL_ATOMS = 8
+CONTROL_LAST_RECORDS = 24
+
+
+def case_control(rnd):
+    frames = []
+    for _ in range(2):
+        records = []
+        indices = rnd.sample(range(512), CONTROL_ATOMS)
+        for n, i in enumerate(indices):
+            count = CONTROL_LAST_RECORDS if n == CONTROL_ATOMS - 1 else rnd.randint(1, 16)
+            records += atom_records(i, [(other_atom(rnd, i), random_vector(rnd, RC / 16, RC / 4, inside(nm.RC2_DEFAULT)))
+                                        for _ in range(count)])
+        frames.append(records)
+    return nm.RC2_DEFAULT, frames
+
+
+# ENERGY_RUN wrap. Each frame starts from a preset E_run, half its energy short of the point that it crosses:
+# 2^31 upward and -2^31 downward, where the signed sum wraps, and 2^32, where the carry leaves bit 31. Frames 1
+# and 2 saturate atoms in the ECO 2 revision. Their e_raw stays where the 16-bit wrap of the base revision
+# keeps the frame energy's sign, so that one start serves both revisions.
+ENERGY_WRAP_POINTS = [1 << 31, 1 << 31, -(1 << 31), 1 << 32]
+
+
+def case_energy_wrap(rnd):
+    tables = build_tables()
+    weights = nnp_model.unpack_weights(energy_weights())
+    indices = iter(rnd.sample(range(512), 64))
+
+    def within(low, high):
+        return energy_atom(rnd, next(indices), tables, weights, low=low, high=high)
+
+    frames = [
+        within(20000, 32767) + within(20000, 32767) + within(20000, 32767),
+        within(70000, 95000) + within(70000, 95000) + within(10000, 30000),
+        within(-32768, -20000) + within(-32768, -20000) + within(-60000, -40000),
+        within(10000, 30000) + within(10000, 30000),
+    ]
+    return nm.RC2_DEFAULT, frames
+
+
+def energy_wrap_starts(tables, weights, rc2, frames):
+    """Preset E_run of each frame, from both revisions' frame energies."""
+    starts = []
+    for f, (point, records) in enumerate(zip(ENERGY_WRAP_POINTS, frames)):
+        energies = []
+        for saturate in (False, True):
+            engine = nnp_model.Engine(tables, weights, rc2, saturate_energy=saturate)
+            engine.send(records)
+            engine.drain()
+            energies.append(engine.e_frame)
+        if not all(e > 0 for e in energies) and not all(e < 0 for e in energies):
+            raise ValueError("energy_wrap frame %d: frame energies %s differ in sign" % (f, energies))
+        step = min(energies, key=abs)
+        start = nm.wrap(point - step // 2, nnp_model.ENERGY_BITS)
+        for energy in energies:
+            total = start + energy
+            crosses = {1 << 31: total >= 1 << 31, -(1 << 31): total < -(1 << 31), 1 << 32: start < 0 <= total}[point]
+            if not crosses:
+                raise ValueError("energy_wrap frame %d: %d + %d does not cross %d" % (f, start, energy, point))
+        starts.append(start)
+    return starts
+
+
 # cases that load their own weights instead of the scaled ones
 OWN_WEIGHTS = {
     "energy": energy_weights,
+    "energy_wrap": energy_weights,
+}
+
+# cases whose frames start from a preset E_run, written as energy_start_fN
+ENERGY_STARTS = {
+    "energy_wrap": energy_wrap_starts,
 }
 
 # cases that load their own full-range tables instead of the fitted ones, with weights scaled to them
@@ -565,13 +703,17 @@ CASES = {
     "workload": (case_workload, 101),
     "small_atoms": (case_small_atoms, 102),
     "edge": (case_edge, 103),
-    "conflict": (case_conflict, 104),
+    "conflict": (case_conflict, 111),
+    "conflict_alternating": (case_conflict_alternating, 112),
+    "lanes_apart": (case_lanes_apart, 104),
     "bank0": (case_bank0, 105),
     "multiframe": (case_multiframe, 106),
     "cutoff": (case_cutoff, 117),
     "tiny": (case_tiny, 108),
     "single": (case_single, 109),
     "energy": (case_energy, 110),
+    "control": (case_control, 121),
+    "energy_wrap": (case_energy_wrap, 122),
 }
 
 
@@ -600,7 +742,12 @@ def render_case(name, tables, weights, events=None):
     files = {"tables.hex": hex_text(tables), "weights.hex": hex_text(weights)}
     summary = [HEADER, "frames %d\n" % len(frames), "rc2 %06x\n" % rc2]
     frame_atoms = []
+    starts = ENERGY_STARTS[name](tables, weights, rc2, frames) if name in ENERGY_STARTS else None
     for f, records in enumerate(frames):
+        if starts:
+            engine.preset_energy(starts[f])
+            saturating.preset_energy(starts[f])
+            summary.append("energy_start_f%d %d\n" % (f, starts[f]))
         engine.send(records)
         forces = engine.drain()
         saturating.send(records)

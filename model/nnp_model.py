@@ -339,6 +339,10 @@ class Engine:
         self.frame = (self.frame + 1) & 0x7F
         return forces
 
+    def preset_energy(self, value):
+        """Load E_run, as a testbench does to reach its wrap without 65,536 atoms."""
+        self.e_run = nm.wrap(value, ENERGY_BITS)
+
     def clear_nbr_overflow(self):
         self.nbr_overflow = False
 
@@ -466,6 +470,9 @@ def main():
     mismatches = 0
     for f, records in enumerate(case["frames"]):
         engine.clear_energy_overflow()
+        start = "energy_start_f%d" % f
+        if start in case["settings"]:
+            engine.preset_energy(int(case["settings"][start]))
         engine.send(records)
         forces = engine.drain()
         words = [pack_force(*force) for force in forces]

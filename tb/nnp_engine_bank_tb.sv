@@ -16,6 +16,7 @@ module bank_monitor #(
 
   int   conflicts = 0;
   int   repeats = 0;
+  int   wins [2] = '{0, 0};
   int   errors = 0;
   logic lead = 1'b0;
   logic holding = 1'b0;
@@ -48,6 +49,10 @@ module bank_monitor #(
         winner = lead;
         other = ~winner;
         conflicts++;
+        if (grant[winner] === 1'b1)
+          wins[winner]++;
+        else if (grant[other] === 1'b1)
+          wins[other]++;
         if (grant[winner] !== 1'b1 || grant[other] !== 1'b0)
           report($sformatf("conflict %0d on bank %0d granted lanes %b, expected lane %0d", conflicts, bank, grant, winner));
         if (bank_addr[8*bank +: 8] !== req_addr[8*winner +: 8])
@@ -117,22 +122,53 @@ module nnp_engine_bank_tb;
     .bank_addr (bench.dut.u_part3.u_xbar.bank_addr)
   );
 
-  // Judge the count once the first sweep runs, when the lanes have finished
-  // the frame and before the bench gives its verdict. A run without a
-  // conflict in every partition has checked nothing.
-  initial begin
-    wait (bench.force_log.size() > 0);
-    report_counts(0, u_monitor0.conflicts, u_monitor0.repeats);
-    report_counts(1, u_monitor1.conflicts, u_monitor1.repeats);
-    report_counts(2, u_monitor2.conflicts, u_monitor2.repeats);
-    report_counts(3, u_monitor3.conflicts, u_monitor3.repeats);
+  // Expect conflicts by run. The lanes_apart case keeps lane 1 one cycle behind
+  // lane 0 in one segment, so the lanes stay one bank apart and never meet.
+  localparam int CONFLICT_FLOOR = 500;
+
+  string test_name = "";
+  int    accepted = 0;
+  int    first_accept = -1;
+  int    last_accept = -1;
+
+  always @(posedge bench.core_clk) begin
+    if (bench.nbr_valid === 1'b1 && bench.nbr_ready === 1'b1) begin
+      accepted++;
+      if (first_accept < 0)
+        first_accept = bench.core_cycle;
+      last_accept = bench.core_cycle;
+    end
   end
 
-  function automatic void report_counts(input int partition, input int conflicts, input int repeats);
-    bench.note($sformatf("bank monitor: partition %0d saw %0d conflicts, %0d of them in the cycle after another",
-                         partition, conflicts, repeats));
-    if (conflicts == 0)
+  // Judge the counts once the first sweep runs, when the lanes have finished
+  // the frame and before the bench gives its verdict
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    wait (bench.force_log.size() > 0);
+    report_counts(0, u_monitor0.conflicts, u_monitor0.repeats, u_monitor0.wins[0], u_monitor0.wins[1]);
+    report_counts(1, u_monitor1.conflicts, u_monitor1.repeats, u_monitor1.wins[0], u_monitor1.wins[1]);
+    report_counts(2, u_monitor2.conflicts, u_monitor2.repeats, u_monitor2.wins[0], u_monitor2.wins[1]);
+    report_counts(3, u_monitor3.conflicts, u_monitor3.repeats, u_monitor3.wins[0], u_monitor3.wins[1]);
+    if (last_accept > first_accept)
+      bench.note($sformatf("bank monitor: %0d records accepted in cycles %0d to %0d, %0.1f neighbors per kcycle",
+                           accepted, first_accept, last_accept, 1000.0 * accepted / (last_accept - first_accept + 1)));
+  end
+
+  function automatic void report_counts(input int partition, input int conflicts, input int repeats,
+                                        input int lane0_wins, input int lane1_wins);
+    bench.note($sformatf("bank monitor: partition %0d saw %0d conflicts (lane 0 won %0d, lane 1 won %0d), %0d of them in the cycle after another",
+                         partition, conflicts, lane0_wins, lane1_wins, repeats));
+    if (test_name == "lanes_apart") begin
+      if (conflicts != 0)
+        bench.fail($sformatf("bank monitor: %0d conflicts in partition %0d, where lanes one bank apart never meet",
+                             conflicts, partition));
+    end else if (test_name == "conflict") begin
+      if (conflicts < CONFLICT_FLOOR)
+        bench.fail($sformatf("bank monitor: %0d conflicts in partition %0d, under the floor of %0d for this case",
+                             conflicts, partition, CONFLICT_FLOOR));
+    end else if (conflicts == 0) begin
       bench.fail($sformatf("bank monitor: no conflict in partition %0d, so its arbitration went unchecked", partition));
+    end
   endfunction
 
 endmodule

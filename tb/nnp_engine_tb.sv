@@ -178,6 +178,8 @@ module nnp_engine_tb;
   end
 
   // reporting
+  event run_end;
+
   function automatic void fail(input string message);
     error_count++;
     if (error_count <= 60)
@@ -1934,6 +1936,191 @@ module nnp_engine_tb;
     check_quiet_state();
   endtask
 
+  // CTRL writes while the sweep of frame 0 runs: the drain bit with enable
+  // 0 and table select 1, then enable 1 and table select 2 without it.
+  // Frame 1 is offered from the first write on and waits for the second.
+  localparam int DISABLED_OFFER_CYCLES = 64;
+
+  task automatic test_ctrl_drain();
+    int accepted_at_write;
+    logic [31:0] data;
+    if (case_frames != 2)
+      fatal($sformatf("case %s has %0d frames, expected 2", case_name, case_frames));
+
+    step = "frame 0";
+    send_records(frame_first_record[0], frame_first_record[0] + frame_record_count[0] - 1);
+    start_drain(1'b1);
+    wait_force_records(1);
+
+    step = "CTRL written with the drain bit during the sweep";
+    reg_write(REG_CTRL, CTRL_DRAIN | 32'h10);
+    accepted_at_write = accepted_total;
+    note($sformatf("CTRL written with drain 1, enable 0, table select 1 after %0d force records", force_log.size()));
+    fork
+      send_records(frame_first_record[1], frame_first_record[1] + frame_record_count[1] - 1);
+      begin
+        reg_read(REG_CTRL, data);
+        if (force_log.size() >= ATOMS)
+          fatal("sweep ended before CTRL was read back");
+        if ((data & 32'h33) !== 32'h12)
+          fail($sformatf("CTRL reads 0x%08h during the sweep, expected drain 1, enable 0, table select 1", data));
+        wait_core(DISABLED_OFFER_CYCLES);
+        if (accepted_total != accepted_at_write)
+          fail($sformatf("%0d records of frame 1 accepted with CTRL.enable at 0", accepted_total - accepted_at_write));
+
+        step = "CTRL written without the drain bit during the sweep";
+        reg_write(REG_CTRL, CTRL_ENABLE | 32'h20);
+        reg_read(REG_CTRL, data);
+        if (force_log.size() >= ATOMS)
+          fatal("sweep ended before the second CTRL write was read back");
+        if ((data & 32'h33) !== 32'h23)
+          fail($sformatf("CTRL reads 0x%08h during the sweep, expected drain 1, enable 1, table select 2", data));
+        note($sformatf("CTRL written with drain 0, enable 1, table select 2 after %0d force records", force_log.size()));
+        finish_drain(0, 0, 1'b1);
+        check_reg(REG_CTRL, 32'h33, CTRL_ENABLE | 32'h20, "CTRL after the drain");
+      end
+    join
+    note($sformatf("frame 1: %0d records accepted with the settings of the second write", send_accepted));
+
+    step = "frame 1";
+    start_drain(1'b1, CTRL_ENABLE | CTRL_DRAIN | 32'h20);
+    finish_drain(1, 1, 1'b0);
+    check_no_drain(1);
+    check_quiet_state();
+  endtask
+
+  // The drain is written with CTRL.enable at 0 while the last atom of frame
+  // 0 is half sent. The rest of that atom must wait for the enable, and no
+  // sweep may start before it has closed, however long the engine waits.
+  localparam int OPEN_HOLD_CYCLES = 2000;
+  localparam int OPEN_HOLD_POLLS = 4;
+
+  task automatic test_drain_open();
+    int first;
+    int last;
+    int split;
+    int accepted_at_write;
+    logic [31:0] data;
+    if (case_frames != 2)
+      fatal($sformatf("case %s has %0d frames, expected 2", case_name, case_frames));
+
+    step = "frame 0";
+    first = frame_first_record[0];
+    last = first + frame_record_count[0] - 1;
+    split = atom_start(last, 0);
+    if (split == last)
+      fatal("frame 0 ends with a one-record atom, so no atom can be left open");
+    split = split + (last - split) / 2;
+    send_records(first, split);
+
+    step = "drain with an open atom and the engine disabled";
+    start_drain(1'b1, CTRL_DRAIN);
+    accepted_at_write = accepted_total;
+    note($sformatf("drain written with CTRL.enable 0, records %0d to %0d of atom %0d still to come",
+                   split + 1 - first, last - first, records[last][62:54]));
+    fork
+      send_records(split + 1, last);
+      begin
+        // every closed atom is counted first, so that only the open one holds the drain
+        for (int polls = 0; ; polls++) begin
+          reg_read(REG_ATOM_COUNT, data);
+          if (data >= 32'(atoms_expected + case_atoms[0] - 1))
+            break;
+          if (polls > POLL_LIMIT)
+            fatal($sformatf("ATOM_COUNT stays at %0d, expected %0d", data, atoms_expected + case_atoms[0] - 1));
+        end
+        for (int poll = 0; poll < OPEN_HOLD_POLLS; poll++) begin
+          wait_core(OPEN_HOLD_CYCLES / OPEN_HOLD_POLLS);
+          check_add(REG_CTRL, 32'h3, CTRL_DRAIN, "CTRL while the open atom waits");
+          check_add(REG_STATUS, (32'h1 << STATUS_DRAINING) | (32'h1 << STATUS_ENABLE), 32'h0,
+                    "STATUS.draining and STATUS.enable while the open atom waits");
+          check_run();
+        end
+        if (force_log.size() != 0)
+          fail($sformatf("%0d force records before the engine was enabled again", force_log.size()));
+        if (accepted_total != accepted_at_write)
+          fail($sformatf("%0d records accepted with CTRL.enable at 0", accepted_total - accepted_at_write));
+        note($sformatf("%0d cycles after the other atoms: CTRL.drain 1, no sweep, %0d records offered and not taken",
+                       OPEN_HOLD_CYCLES, last - split - (accepted_total - accepted_at_write)));
+        enable_engine();
+      end
+    join
+    note("rest of the open atom accepted after the enable");
+    finish_drain(0, 0, 1'b0);
+    check_quiet_state();
+    run_frame(1, 1);
+    check_quiet_state();
+  endtask
+
+  // ENERGY_RUN preset. A wrapper bench that reaches the register serves the
+  // request. The engine must be idle with ENERGY_RUN at 0, so that no atom
+  // energy is on its way to the sum.
+  localparam int PRESET_WAIT_LIMIT = 100;
+
+  logic [31:0] energy_preset_value = '0;
+  int          energy_preset_requests = 0;
+  int          energy_preset_served = 0;
+
+  task automatic preset_energy(input logic [31:0] value);
+    energy_preset_value = value;
+    energy_preset_requests++;
+    for (int waited = 0; energy_preset_served != energy_preset_requests; waited++) begin
+      @(posedge core_clk);
+      if (waited > PRESET_WAIT_LIMIT)
+        fatal("no wrapper bench served the ENERGY_RUN preset, so this run cannot go on");
+    end
+    check_reg(REG_ENERGY_RUN, 32'hFFFF_FFFF, value, "ENERGY_RUN after the preset");
+  endtask
+
+  // The start of each frame from the case's energy_start_fN lines
+  task automatic read_energy_starts(output logic [31:0] starts[MAX_FRAMES]);
+    int    fd;
+    int    frame;
+    int    value;
+    int    found;
+    string path;
+    string line;
+    string key;
+    string text;
+    path = {case_dir, "/case.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal($sformatf("cannot open %s", path));
+    found = 0;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(trim(line), "%s %s", key, text) != 2 || key.len() <= 14 || key.substr(0, 13) != "energy_start_f")
+        continue;
+      frame = key.substr(14, key.len() - 1).atoi();
+      if (frame < 0 || frame >= case_frames)
+        fatal($sformatf("%s: %s out of range", path, key));
+      void'($sscanf(text, "%d", value));
+      starts[frame] = 32'(value);
+      found++;
+    end
+    $fclose(fd);
+    if (found != case_frames)
+      fatal($sformatf("%s: %0d energy_start lines for %0d frames", path, found, case_frames));
+  endtask
+
+  // Each frame of the energy_wrap case from its preset start, across a wrap
+  // point of the 32-bit sum
+  task automatic test_energy_wrap();
+    logic [31:0] starts[MAX_FRAMES];
+    read_energy_starts(starts);
+    for (int f = 0; f < case_frames; f++) begin
+      step = $sformatf("wrap frame %0d", f);
+      preset_energy(starts[f]);
+      send_records(frame_first_record[f], frame_first_record[f] + frame_record_count[f] - 1);
+      wait_atoms(atoms_expected + case_atoms[f]);
+      check_reg(REG_ENERGY_RUN, 32'hFFFF_FFFF, case_energy[f], $sformatf("ENERGY_RUN before drain %0d", f));
+      note($sformatf("wrap frame %0d: ENERGY_RUN from 0x%08h (%0d) to 0x%08h (%0d) over %0d atoms", f, starts[f],
+                     signed'(starts[f]), case_energy[f], signed'(case_energy[f]), case_atoms[f]));
+      start_drain(1'b1);
+      finish_drain(f, f, 1'b0);
+      check_quiet_state();
+    end
+  endtask
+
   // main
 
   initial begin
@@ -1957,15 +2144,18 @@ module nnp_engine_tb;
 
     note($sformatf("test %s, core_clk %0.3f ns, fab_clk 2.5 ns", test_name, core_period_ns));
     case (test_name)
-      "workload", "small_atoms", "edge", "conflict", "bank0", "multiframe", "cutoff", "tiny", "single":
+      "workload", "small_atoms", "edge", "conflict", "lanes_apart", "bank0", "multiframe", "cutoff", "tiny", "single":
         case_name = test_name;
-      "reset_core":  case_name = "conflict";
-      "reset_fab":   case_name = "conflict";
+      "reset_core":  case_name = "lanes_apart";
+      "reset_fab":   case_name = "lanes_apart";
       "busy_access": case_name = "tiny";
       "latency":     case_name = "single";
+      "ctrl_drain":  case_name = "control";
+      "drain_open":  case_name = "control";
+      "energy_wrap": case_name = "energy_wrap";
       default:       fatal($sformatf("unknown test '%s'", test_name));
     endcase
-    if (test_name == "bank0")
+    if (test_name == "bank0" || test_name == "ctrl_drain")
       force_backpressure_percent = 50;
     if (test_name == "tiny") begin
       nbr_gap_percent = 30;
@@ -1983,6 +2173,9 @@ module nnp_engine_tb;
       "latency":     test_latency();
       "tiny":        test_disabled_drain();
       "edge":        test_edge_and_energy();
+      "ctrl_drain":  test_ctrl_drain();
+      "drain_open":  test_drain_open();
+      "energy_wrap": test_energy_wrap();
       default: begin
         if (test_name == "cutoff" && case_rc2 == 24'hFFFFFF)
           fail("case cutoff uses the reset value of CUTOFF");
@@ -1992,6 +2185,10 @@ module nnp_engine_tb;
 
     clear_overflow();
     step = "end";
+
+    // Give monitors of a wrapper bench one cycle to report before the verdict
+    -> run_end;
+    @(posedge core_clk);
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0)
       $display("BENCH PASS");

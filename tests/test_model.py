@@ -230,6 +230,24 @@ def test_saturation_bounds(data):
         assert one_atom_energy(tables, energy_weights(w3, b3), "eco2") == (expected, flag)
 
 
+def test_energy_run_wraps_from_preset(data):
+    tables, _ = data
+
+    # e_atom is 32767 in ECO 2 and 32992 - 65536 in the base revision (see above)
+    words = energy_weights([16] * 16, 30)
+    for revision, e_atom, start in (("eco2", 32767, (1 << 31) - 10), ("base", 32992 - 65536, -(1 << 31) + 10),
+                                    ("base", 32992 - 65536, 40000)):
+        engine = nnp_model.Engine(tables, words, revision=revision)
+        engine.preset_energy(start + (1 << 32))
+        assert engine.e_run == start
+        engine.send([record(1, 1, 2, NEAR)])
+        assert engine.e_run == nm.wrap(start + e_atom, 32)
+        print("%s: E_run from %d to %d" % (revision, start, engine.e_run))
+        engine.drain()
+        assert engine.e_frame == nm.wrap(start + e_atom, 32) and engine.e_run == 0
+    assert nm.wrap((1 << 31) - 10 + 32767, 32) == -(1 << 31) + 32757
+
+
 def test_energy_flag_sticky_and_w1c(data):
     tables, _ = data
     engine = nnp_model.Engine(tables, energy_weights([16] * 16, 30), revision="eco2")

@@ -103,7 +103,7 @@ OpenROAD, KLayout, Verilator, the tools' Python 3.11 and the system's Python 3 w
 | `make eco-tree`, `make eco-partition`, `make eco-engine` | the ECO revision's sources (the committed tree with the patches in `eco/`), and ECO 1 and ECO 2 as scripted stages on the routed base layouts |
 | `make views` | the hand-off views of both levels and revisions: GDS, LEF, Liberty and SPEF at each corner, netlist, and SDC per mode (`make views-base` for the base alone) |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the whole sign-off of the four layouts, and the project's own checks |
-| `make own-checks` | four-state reset check, the crossbar benches, scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share |
+| `make own-checks` | four-state reset check, the crossbar benches, the forward budget monitor, scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share |
 
 `build/` holds all results and is never committed. Make it a link to a
 folder outside the checkout if you want results to survive a clean clone.
