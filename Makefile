@@ -381,28 +381,56 @@ pictures: $(PB)/2_place.def $(EB)/2_place.def $(PB)/6_final.def $(EB)/6_final.de
 
 SIGNOFF ?= signoff
 
-# Run the whole sign-off of each level, the partition first, since the top
-# reads its result, then the same for the ECO revision, and write the
-# hand-off views. A failing level does not stop the next one or the
-# project's own checks; the target fails at the end.
-.PHONY: signoff signoff-partition signoff-engine
+# Run the whole sign-off of each level under the release bars, one level at
+# a time, the partition first since the top reads its result, then the same
+# for the ECO revision. The ECO layouts, the views and the project's own
+# checks run beside the sign-offs. Each step calls the sign-off itself once
+# its layout is built, so that only one make process at a time brings the
+# layouts' stamps up to date. A failing step does not stop the others; the
+# target fails at the end.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_LOG := $(BUILD)/signoff.log
+signoff_failed = echo "$(1)" >> $(BUILD)/signoff.failed
+signoff_level = { $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$(1).log 2>&1 || $(call signoff_failed,$(1)); \
+  grep -h "^SIGNOFF" $(BUILD)/signoff-$(1).log | sed 's/^/$(1): /'; }
+signoff_phase = echo "signoff: $$(date -u '+%F %T') $(1)" | tee -a $(SIGNOFF_LOG)
+ECO_OWN_VARS = BENCH_ROOT=$(ECO_TREE) CB=$(BUILD)/checks-eco PB=$(ECO_PB) EB=$(ECO_EB) NETLIST_STAGE=6_final \
+  PARTITION_RUN=nnp_partition_eco ENGINE_RUN=nnp_engine_eco
+
+.PHONY: signoff signoff-partition signoff-engine signoff-inputs signoff-eco-inputs
 signoff:
-	@rm -f $(BUILD)/signoff.failed
-	$(MAKE) signoff-partition
-	$(MAKE) signoff-engine
-	$(MAKE) -k own-checks || echo "own-checks" >> $(BUILD)/signoff.failed
-	$(MAKE) signoff-partition-eco
-	$(MAKE) signoff-engine-eco
-	$(MAKE) -k own-checks-eco || echo "own-checks-eco" >> $(BUILD)/signoff.failed
-	$(MAKE) views || echo "views" >> $(BUILD)/signoff.failed
-	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(cat $(BUILD)/signoff.failed)"; exit 1; fi
+	@rm -f $(BUILD)/signoff.failed $(SIGNOFF_LOG)
+	@mkdir -p $(BUILD)
+	@$(call signoff_phase,base layouts and partition views)
+	$(MAKE) signoff-inputs || $(call signoff_failed,base layouts)
+	@$(call signoff_phase,nnp_partition sign-off / ECO layouts and base own checks)
+	@$(call signoff_level,nnp_partition) & \
+	{ $(MAKE) signoff-eco-inputs || $(call signoff_failed,ECO layouts); \
+	  $(MAKE) -k own-checks-rtl own-checks-layout > $(BUILD)/own-checks-base.log 2>&1 || $(call signoff_failed,own-checks); } ; wait
+	@$(call signoff_phase,nnp_engine sign-off / views and ECO own checks)
+	@$(call signoff_level,nnp_engine) & \
+	{ $(MAKE) views > $(BUILD)/views.log 2>&1 || $(call signoff_failed,views); \
+	  $(MAKE) -k own-checks-rtl own-checks-layout $(ECO_OWN_VARS) > $(BUILD)/own-checks-eco.log 2>&1 || $(call signoff_failed,own-checks-eco); } ; wait
+	@$(call signoff_phase,nnp_partition_eco sign-off / base own checks on the sign-off)
+	@$(call signoff_level,nnp_partition_eco) & \
+	{ $(MAKE) -k own-checks-signoff >> $(BUILD)/own-checks-base.log 2>&1 || $(call signoff_failed,own-checks); } ; wait
+	@$(call signoff_phase,nnp_engine_eco sign-off)
+	@$(call signoff_level,nnp_engine_eco)
+	@$(call signoff_phase,ECO own checks on the sign-off)
+	$(MAKE) -k own-checks-signoff $(ECO_OWN_VARS) >> $(BUILD)/own-checks-eco.log 2>&1 || $(call signoff_failed,own-checks-eco)
+	@grep -h "PASS\|FAIL" $(BUILD)/own-checks-base.log $(BUILD)/own-checks-eco.log | grep -v "^\[" | sort | uniq -c | sort -rn | head -40
+	@$(call signoff_phase,end)
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 	@echo "signoff: every level of both revisions passed"
 
+signoff-inputs: $(PB)/6_final.def $(PB)/6_final.gds $(PARTITION_VIEWS) $(PB)/nnp_partition.lef $(EB)/6_final.def $(EB)/6_final.gds
+signoff-eco-inputs: eco1-partition eco-partition-views eco2-engine
+
 signoff-partition: $(PB)/6_final.def $(PB)/6_final.gds $(PARTITION_VIEWS) $(PB)/nnp_partition.lef
-	$(SIGNOFF) run signoff/nnp_partition.toml || echo "nnp_partition" >> $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/nnp_partition.toml $(SIGNOFF_FLAGS)
 
 signoff-engine: $(EB)/6_final.def $(EB)/6_final.gds
-	$(SIGNOFF) run signoff/nnp_engine.toml || echo "nnp_engine" >> $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/nnp_engine.toml $(SIGNOFF_FLAGS)
 
 # What continuous integration runs: the locked limits, design and bench of
 # both levels, the partition through placement and its equivalence with the

@@ -21,13 +21,12 @@ eco-partition-views: $(ECO_PARTITION_VIEWS_OUT) $(ECO_PB)/nnp_partition.lef
 
 # Sign-off of the ECO revision, and the project's own checks on its
 # sources, layouts and sign-off runs
-.PHONY: signoff-eco signoff-partition-eco signoff-engine-eco own-checks-eco
+.PHONY: signoff-partition-eco signoff-engine-eco own-checks-eco
 signoff-partition-eco: eco1-partition eco-partition-views
-	$(SIGNOFF) run signoff/nnp_partition_eco.toml || echo "nnp_partition_eco" >> $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/nnp_partition_eco.toml $(SIGNOFF_FLAGS)
 
 signoff-engine-eco: eco2-engine
-	$(SIGNOFF) run signoff/nnp_engine_eco.toml || echo "nnp_engine_eco" >> $(BUILD)/signoff.failed
+	$(SIGNOFF) run signoff/nnp_engine_eco.toml $(SIGNOFF_FLAGS)
 
 own-checks-eco: eco-tree
-	$(MAKE) -k own-checks BENCH_ROOT=$(ECO_TREE) CB=$(BUILD)/checks-eco PB=$(ECO_PB) EB=$(ECO_EB) NETLIST_STAGE=6_final \
-	  PARTITION_RUN=nnp_partition_eco ENGINE_RUN=nnp_engine_eco
+	$(MAKE) -k own-checks $(ECO_OWN_VARS)
