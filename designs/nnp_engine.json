@@ -71,7 +71,6 @@
       "+test=small_atoms",
       "+test=edge",
       "+test=conflict",
-      "+test=lanes_apart",
       "+test=bank0",
       "+test=multiframe",
       "+test=reset_core",
@@ -79,9 +78,7 @@
       "+test=busy_access",
       "+test=latency",
       "+test=cutoff",
-      "+test=tiny",
-      "+test=ctrl_drain",
-      "+test=drain_open"
+      "+test=tiny"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,7 +66,6 @@
       "+test=small_atoms",
       "+test=edge",
       "+test=conflict",
-      "+test=lanes_apart",
       "+test=bank0",
       "+test=multiframe",
       "+test=reset_core",
@@ -74,9 +73,7 @@
       "+test=busy_access",
       "+test=latency",
       "+test=cutoff",
-      "+test=tiny",
-      "+test=ctrl_drain",
-      "+test=drain_open"
+      "+test=tiny"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -66,9 +66,6 @@
       "+test=small_atoms +cases=build/eco/tree/tests/cases",
       "+test=edge +cases=build/eco/tree/tests/cases",
       "+test=conflict +cases=build/eco/tree/tests/cases",
-      "+test=lanes_apart +cases=build/eco/tree/tests/cases",
-      "+test=ctrl_drain +cases=build/eco/tree/tests/cases",
-      "+test=drain_open +cases=build/eco/tree/tests/cases",
       "+test=bank0 +cases=build/eco/tree/tests/cases",
       "+test=multiframe +cases=build/eco/tree/tests/cases",
       "+test=reset_core +cases=build/eco/tree/tests/cases",

@@ -962,6 +962,9 @@ records, the CTRL readback, and that the next frame waits for the enable. The
 last atom is half sent, and checks that no record is taken and no sweep
 starts for 2,000 cycles after the other atoms, and that the forces match the
 model with the whole atom in the old frame once the engine is enabled again.
+The sign-off bench takes at most twelve runs, so these two run in ``make
+bench-control`` on the engine testbench alone, and ``lanes_apart`` runs only
+under the bank monitor.
 ENERGY_RUN's wrap at 32 bits needs more than 65,536 full-scale atoms, so the
 ``energy_wrap`` run forces the sum to a start just short of the wrap before
 each frame (upward and downward through 2³¹, and through 2³² as an unsigned

@@ -97,6 +97,22 @@ bench-wrap:
 	$(pinned) $(PYTHON) scripts/run_sim.py energy-wrap --pass-line "BENCH PASS" --timeout 600 --logs $(CB)/wrap \
 	  --simulator "$(call check_sim,nnp_engine_wrap_tb,$(wrap_bench_files) +test=energy_wrap +cases=$(BENCH_ROOT)/tests/cases)"
 
+# CTRL writes during a drain, and a drain written with the engine disabled
+# while an atom is open. They use only the ports, but the sign-off bench
+# takes at most twelve runs, so they run here.
+CONTROL_RUNS ?= ctrl_drain drain_open
+control_bench_files = $(filter-out %/nnp_engine_bank_tb.sv,$(bank_bench_files))
+
+.PHONY: bench-control
+bench-control:
+	@mkdir -p $(CB)/control
+	@status=0; \
+	for run in $(CONTROL_RUNS); do \
+	  $(pinned) $(PYTHON) scripts/run_sim.py control-$$run --pass-line "BENCH PASS" --timeout 600 --logs $(CB)/control \
+	    --simulator "$(call check_sim,nnp_engine_tb,$(control_bench_files) +test=$$run +cases=$(BENCH_ROOT)/tests/cases)" || status=1; \
+	done; \
+	exit $$status
+
 # Netlists and placement parasitics of the placed levels. They are written
 # afresh on each run and never rebuild the layout. The ECO revision has no
 # placement of its own, so its checks read the routed layouts
@@ -196,7 +212,7 @@ layout-figures:
 
 # Checks on the sources, on the layouts, and on the sign-off's own outputs
 .PHONY: own-checks own-checks-rtl own-checks-layout own-checks-signoff
-own-checks-rtl: xcheck bench-banks bench-wrap bench-budget bench-budget-fault
+own-checks-rtl: xcheck bench-banks bench-control bench-wrap bench-budget bench-budget-fault
 own-checks-layout: scan layout-figures
 own-checks-signoff: flat-timing ir-total
 own-checks: own-checks-rtl own-checks-layout own-checks-signoff

@@ -29,7 +29,8 @@ depends on which lane lost the last conflict, so the case generator runs a
 cycle model of the two lanes with the revision's arbiter. The base revision
 runs ``conflict`` (lane 0 first), and the ECO revision's bench takes the same
 run from ``conflict_alternating`` (the loser of the last conflict first). The
-old stimulus stays in as ``lanes_apart``, where the monitor expects no
+old stimulus stays in as ``lanes_apart``, run only under the bank monitor
+since the sign-off bench takes at most twelve runs, where the monitor expects no
 conflict at all. A ``conflict`` run fails below 500 conflicts in any
 partition.
 

@@ -8,8 +8,9 @@ atom is open, and ENERGY_RUN's wrap at 32 bits. Each compares the force
 records, ENERGY_RUN, ENERGY_FRAME and FRAME with the model, as the other runs
 do.
 
-``ctrl_drain`` and ``drain_open`` use only the engine's ports, so they are
-sign-off bench runs. They read the case ``control``, two frames of 8 atoms in
+``ctrl_drain`` and ``drain_open`` use only the engine's ports, but the
+sign-off bench takes at most twelve runs, so they run in ``make
+bench-control`` on the engine testbench alone. They read the case ``control``, two frames of 8 atoms in
 segments 0 to 7, each ending on an atom of 24 records. ``energy_wrap`` forces
 the sum's register by name, so it runs in its own wrapper bench through
 ``make bench-wrap``, on the case ``energy_wrap``. Each of its four frames
@@ -19,9 +20,9 @@ and 1, −2³¹ downward in frame 2, and 2³² as an unsigned carry in frame 3. 
 saturate atoms in the ECO 2 revision. Both cases are written by the case
 generator, which presets the model's E_run for the second one.
 
-To run them, with the bench command that ``bench-banks`` uses and
-``+test=ctrl_drain`` or ``+test=drain_open`` on the sign-off bench::
+To run them::
 
+   make bench-control CB=/tmp/checks THREADS=4 CHECK_CPUS=8-11
    make bench-wrap CB=/tmp/checks THREADS=4 CHECK_CPUS=8-11
    make bench-wrap BENCH_ROOT=<ECO tree> CB=/tmp/checks-eco THREADS=4 CHECK_CPUS=8-11
 
@@ -91,7 +92,6 @@ base RTL, also printed ``BENCH PASS`` for ``ctrl_drain`` and ``drain_open``.
 Not checked
 -----------
 
-The new runs were not run on netlists, nor with any seed but 1. The ECO
-revision's design files do not list ``ctrl_drain`` and ``drain_open``,
-because the ECO sign-off reads the ECO tree that is built from the committed
-sources.
+The new runs were not run on netlists, nor with any seed but 1. Since they
+are not sign-off bench runs, the sign-off's mutant and gate-level checks do
+not repeat them. ``make own-checks`` runs all three in both revisions.
