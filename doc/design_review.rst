@@ -8,7 +8,8 @@ failing case, its severity, the fix, and the testbench run (named by its
 plusargs) or run record that covers it. The status column is filled from the
 runs. A bench result is from the engine testbench under Verilator at commit
 6872e79, where all 12 runs pass from zero, all-ones and three random start
-states. Rows L1 and L2 come from the layout runs after RTL freeze. A finding whose proof needs a layout run beyond placement reads "open:
+states. Rows L1 and L2 come from the layout runs after RTL freeze. Rows V1 to V3 are
+gaps in verification found after release 1.0. A finding whose proof needs a layout run beyond placement reads "open:
 routing".
 
 .. list-table::
@@ -203,15 +204,53 @@ routing".
      - The bound counts from the pin.
      - engine-route 14 (-161.2 ps), engine-route 16
      - fixed
+   * - V1
+     - The ``conflict`` case put every neighbor in one segment. Lane 1 then
+       starts one cycle behind lane 0 and both walk the banks one bank apart,
+       so the case produced no bank conflict, and arbitration was checked only
+       where random segments happened to meet.
+     - serious
+     - The case gives each neighbor a segment whose first bank is the other
+       lane's, from a cycle model of the lanes and the revision's arbiter
+       (``conflict`` and ``conflict_alternating``). The bank monitor fails
+       below 500 conflicts a partition, checks fixed priority in the base
+       revision and that the loser of each conflict wins the next one in the
+       ECO revision. The old stimulus stays in as ``lanes_apart``, with no
+       conflict expected.
+     - ``make bench-banks`` (``runs/bench-banks.rst``), ``+test=conflict``
+     - fixed, 720 conflicts a partition (base), 767 (ECO)
+   * - V2
+     - The 18-cycle forward budget rested on a count of RTL stages, and the
+       bench's port-level bound of one record cannot see an overrun smaller
+       than the fitting network's slack.
+     - serious
+     - A monitor times every accepted record to its first G at the
+       contraction array and fails any record that met the budget's condition
+       and took more than 18 cycles. It was seen to fail on RTL with four
+       extra ingress stages.
+     - ``make bench-budget``, ``make bench-budget-fault``
+       (``runs/bench-budget.rst``)
+     - fixed, 15 cycles for every such record in both revisions
+   * - V3
+     - No run wrote CTRL during a drain, wrote a drain with CTRL.enable at 0
+       while an atom was open, or carried ENERGY_RUN through its 32-bit wrap.
+     - minor
+     - One run for each, checked against the model. The wrap run starts from
+       a value forced just short of the wrap and says so.
+     - ``make bench-control`` (``ctrl_drain``, ``drain_open``),
+       ``make bench-wrap`` (``energy_wrap``), ``runs/bench-control.rst``
+     - fixed, pass in both revisions
 
 Mutants without a better test
 -----------------------------
 
 The sign-off command's mutant check draws single-bit changes from the RTL and
-runs the bench against each. Three of the partition's draw survive, and the
-reasoning below shows that no stimulus at the engine's ports can tell them
-from the design. It was reached by reading the RTL and by monitors bound into
-the bench over all twelve runs, not by a formal proof.
+runs the bench against each. Three of the partition's draw survive, and one
+more in the ECO 1 partition. The reasoning below shows that no stimulus at
+the engine's ports can tell them from the design. For the first three it was
+reached by reading the RTL and by monitors bound into the bench over all
+twelve runs, and for the fourth by reading the RTL alone, not by a formal
+proof.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +277,18 @@ the bench over all twelve runs, not by a formal proof.
        stale tags leave the pipeline within nine cycles, during which no
        neighbor can be issued, and every later neighbor writes its own vector
        before any channel reads it.
+   * - ``neighbor_buffer.sv``, lane 1's staged write granted whenever any
+       bank takes a write (ECO 1 partition only)
+     - Lane 1's write can lose only to a write of lane 0 to the same buffer
+       bank in the same cycle, which needs two neighbors whose slots differ by
+       a multiple of four to end their walks together. Slots go out in issue
+       order, and while one lane walks its neighbor, which a lost table-bank
+       conflict lengthens by one cycle at a time and never to twice its eight
+       cycles, the other lane finishes at most two more. The two lanes'
+       neighbors are never more than three slots apart, so both writes never
+       meet in one bank. The sign-off sets this mutant aside in the base
+       partition and leaves it a survivor in the ECO 1 partition, whose
+       arbiter lets either lane lose.
 
 The engine-level survivor of an earlier draw (``neighbor_buffer.sv``, the
 bank-lane compare) was visible after all: with both lanes writing in one
