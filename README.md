@@ -14,20 +14,27 @@ in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.0**, with figures from the layouts and whole sign-off runs of
-commit `42bd501`. The whole sign-off
-ends SIGNOFF PASS at every level of both revisions: the base partition
-(partition-route 5), the base top (engine-route 16), the ECO 1 partition and
-the ECO 2 top. The project's own checks pass on both revisions but for one
-run, the bank monitor on the `conflict` case, which fails because that case
-produces no bank conflict (below). Until that run passes, the design is
-**not signed off**.
+**Release 1.0.1**, with figures from its release run: `make THREADS=8
+signoff` on a clean checkout of commit `73f3239`, with an empty HOME and an
+empty build folder, in one invocation (2026-12-21 22:12 to 2026-12-22 02:57
+UTC, 4 h 45 min). It rebuilt every layout from the committed files, signed
+off the four layouts one at a time under the release bars (`--release`,
+where nothing may stay open), ran the project's own checks on both revisions
+and wrote every view. Later commits change only documents and records. Its
+verdicts, in `runs/release.rst`:
 
-`make signoff` rebuilt every layout from the committed files in an empty
-build folder and ran the base levels' sign-off. Its later steps, the ECO
-revision's sign-off and the own checks of both revisions, ran as the same
-make targets in two chains side by side, to save time, so no single
-`make signoff` has yet run from start to end.
+| Layout | Verdict under `--release` |
+|---|---|
+| `nnp_partition` (partition-route 5) | SIGNOFF PASS, 28 passed |
+| `nnp_engine` (engine-route 16) | SIGNOFF PASS, 29 passed |
+| `nnp_partition_eco` (ECO 1) | SIGNOFF PASS, 29 passed |
+| `nnp_engine_eco` (ECO 2) | SIGNOFF PASS, 30 passed |
+
+Every own check passed in both revisions, and make exited 0 with "every
+level of both revisions passed". The design is signed off at every level of
+both revisions. The lock check reads "not applicable" in a checkout that has
+no locked copy beside it, as in CI. The figures below equal release 1.0's,
+since the layouts were rebuilt to the same result.
 
 Figures come from the layouts named in the last column (records under
 `runs/`) and the whole sign-off runs in `runs/signoff/`. The base layouts
@@ -48,7 +55,9 @@ estimate.
 | Static IR drop, both levels per rail | <= 3% | 2.593% (VDD), 2.369% (VSS) | 2.593%, 2.369% | own check `ir-total` |
 | Sustained rate, workload | >= 950 neighbors per 1,000 cycles | 968.6 (927.7 with the drain) | 970.6 (929.0 with the drain) | bench `+test=workload` |
 | Rate at 52 neighbors per atom | >= 950 | 970.3 | 973.5 | bench `+test=small_atoms` |
-| Record to first G | <= 18 cycles | 15 cycles (pipeline stages) | same | doc/plan.rst, Budgets |
+| Record to first G, empty queue, free lane, no bank conflict | <= 18 cycles | 15 cycles for every record that met the condition (49 in three runs) | 15 cycles (50 records) | own check `bench-budget` |
+| Bank arbitration under conflicts | fixed priority (base), the loser of a conflict first (ECO 1) | 720 conflicts a partition in the `conflict` run, each to lane 0, 916.5 records per 1,000 cycles at the port | 767 a partition, each loser won the next, 915.9 | own check `bench-banks` |
+| CTRL write during a drain, drain with CTRL.enable 0 on an open atom, ENERGY_RUN wrap | as in "Logrunner-NNP interfaces" | pass, forces and registers equal the model's | pass | own checks `bench-control`, `bench-wrap` (the wrap from a forced start) |
 | Partition utilization at placement | 46 +- 0.5% | 45.8% (48.8% after routing) | same placement | floorplan check |
 | Channels between partitions | <= 12 um | spine 11.664 um, partitions abut | same | floorplan check |
 | Routing layers | partition M1-M5, top M1-M7 | held | same | sign-off routing check |
@@ -61,22 +70,24 @@ estimate.
 | Partition cells | 30,000 planned, corrected to about 84,000 | 84,062 | 83,934 | partition sign-off |
 | Top cells of its own | 17,000 planned, corrected to about 47,000 | 46,852 | 46,921 | top sign-off |
 
-Open items and known limits, in short (`signoff/pending` has each failing
-check with its figure):
+No check is open: `signoff/pending` is empty. Known limits, in short:
 
-- The bank monitor's run on the `conflict` case fails because that case
-  produces no bank conflict at all: it starts lane 1 one cycle behind lane 0
-  in the same segment, so the lanes stay one bank apart. Arbitration is
-  checked on the `bank0` and `edge` cases, with about 500 conflicts per
-  partition, and by the crossbar's own bench. The run stays in as a listed
-  miss in both revisions.
+- The forward-budget monitor leaves out records that waited at the head
+  for their atom's contraction bank, a wait that the requirements' condition
+  (a free lane, no bank conflict) does not name. Three such records in the
+  `edge` run took 117, 181 and 245 cycles (`runs/bench-budget.rst`).
+- `ctrl_drain` and `drain_open` run outside the sign-off bench, which takes
+  at most twelve runs, so the sign-off's mutant and gate-level checks do not
+  repeat them. `energy_wrap` starts from a forced ENERGY_RUN.
+- Spare cells are not yet in either base layout, so ECO 1 and ECO 2 are
+  all-layer changes (the next release's work).
 - The fitting network serves one atom per partition per 208-cycle pass, so
   the rate target holds from about 52 neighbors per atom and not below.
 - The sign-off's register comparison of the top passes, but 640 of its
   37,534 compare points (the fitting network's products) rest on 20,000
   random cycles rather than a proof.
-- Three mutants of the partition survive, reasoned unobservable at the
-  ports in `doc/design_review.rst`.
+- Three mutants of the partition survive, and one more in the ECO 1
+  partition, reasoned unobservable at the ports in `doc/design_review.rst`.
 - ECO 2 adds 30 registers where the requirements estimate two, since the
   saturation needs the whole raw energy, which the base revision cut to
   16 bits in the fitting network's rows. Most of its new cells stand beside
@@ -102,8 +113,8 @@ OpenROAD, KLayout, Verilator, the tools' Python 3.11 and the system's Python 3 w
 | `make gds-partition`, `make gds-engine` | each level of the base revision to GDS |
 | `make eco-tree`, `make eco-partition`, `make eco-engine` | the ECO revision's sources (the committed tree with the patches in `eco/`), and ECO 1 and ECO 2 as scripted stages on the routed base layouts |
 | `make views` | the hand-off views of both levels and revisions: GDS, LEF, Liberty and SPEF at each corner, netlist, and SDC per mode (`make views-base` for the base alone) |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, the whole sign-off of the four layouts, and the project's own checks |
-| `make own-checks` | four-state reset check, the crossbar benches, the forward budget monitor, scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share |
+| `make signoff` | the release run: every layout of both revisions from the committed files, the whole sign-off of the four layouts one at a time under the release bars, the project's own checks and the views beside them (4 h 45 min at THREADS=8); phases and times go to `build/signoff.log` |
+| `make own-checks` | four-state reset check, the crossbar benches and the bank monitor, the control and wrap runs, the forward-budget monitor and its fault run, scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share (`own-checks-rtl`, `own-checks-layout` and `own-checks-signoff` run each group) |
 
 `build/` holds all results and is never committed. Make it a link to a
 folder outside the checkout if you want results to survive a clean clone.
