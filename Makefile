@@ -84,7 +84,7 @@ $(PB)/1_floorplan.odb: $(PB)/floorplan.stamp $(PB)/1_synth.v
 	@grep -h "^floorplan:\|^scan:" $(PB)/logs/2_floorplan.log
 
 $(PB)/place.stamp: $(PB)/floorplan.stamp FORCE
-	$(call stamp,$(PB)/floorplan.stamp flow/partition/place.tcl flow/common/port_registers.tcl flow/common/report.tcl flow/common/checks.tcl,)
+	$(call stamp,$(PB)/floorplan.stamp flow/partition/place.tcl flow/common/port_registers.tcl flow/common/report.tcl flow/common/checks.tcl flow/common/spares.tcl,)
 
 $(PB)/2_place.odb: $(PB)/place.stamp $(PB)/1_floorplan.odb
 	@echo "place-partition: placement"
@@ -235,7 +235,7 @@ $(EB)/1_floorplan.odb: $(EB)/floorplan.stamp $(EB)/1_synth.v $(PB)/nnp_partition
 	@grep -h "^floorplan:\|^scan:" $(EB)/logs/2_floorplan.log
 
 $(EB)/place.stamp: $(EB)/floorplan.stamp FORCE
-	$(call stamp,$(EB)/floorplan.stamp flow/engine/place.tcl flow/common/port_registers.tcl flow/common/report.tcl flow/common/checks.tcl,)
+	$(call stamp,$(EB)/floorplan.stamp flow/engine/place.tcl flow/common/port_registers.tcl flow/common/report.tcl flow/common/checks.tcl flow/common/spares.tcl,)
 
 $(EB)/2_place.odb: $(EB)/place.stamp $(EB)/1_floorplan.odb
 	@echo "place-engine: placement"
@@ -453,3 +453,5 @@ include mk/eco.mk
 include mk/views.mk
 include mk/eco_layout.mk
 include mk/eco_signoff.mk
+include mk/spares.mk
+include mk/metal_layout.mk

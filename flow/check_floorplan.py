@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -15,6 +16,7 @@ UTILIZATION_TOLERANCE = 0.5
 MAX_CHANNEL_UM = 12.0
 BUFFER_CHANNEL_UM = (25.0, 35.0)
 RESERVE_FILL_PCT = 20.0
+MAX_SPARE_DISTANCE_UM = 25.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 
@@ -41,6 +43,26 @@ def read_lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    pins[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[macro][pin] = words[1]
+                elif macro and pin and words == ["END", pin]:
+                    pin = None
+    return pins
 
 
 def unescape(name):
@@ -195,7 +217,8 @@ def trace_chains(design, failures, expected):
             visited.add(component)
             length += 1
             net = pin_net.get((component, "QN"))
-    flops = sum(1 for master, *_ in design["components"].values() if master.startswith("SDFH"))
+    flops = sum(1 for name, (master, *_) in design["components"].items()
+                if master.startswith("SDFH") and not spare_cluster(name))
     failures.check(chains == expected, f"{chains} scan chains stitched, {expected} wanted")
     failures.check(len(visited) == flops, f"{len(visited)} of {flops} scan flops on chains")
 
@@ -222,7 +245,7 @@ def check_layers(design, failures, script, top_layer):
                    f"pin layers {sorted(pin_layers)} within {top_layer}")
 
 
-def check_partition(design, sizes, failures, place_script, routed=None):
+def check_partition(design, sizes, pins, failures, place_script, routed=None):
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
 
@@ -287,22 +310,26 @@ def check_partition(design, sizes, failures, place_script, routed=None):
         inside = channel_between(banks, x0 / dbu, x1 / dbu)
         failures.check(inside, "reserved area lies in the crossbar channel")
         filled = 0.0
-        for master, x, y, *_ in design["components"].values():
-            if is_macro(master) or master.startswith("TAPCELL"):
+        for name, (master, x, y, *_) in design["components"].items():
+            if is_macro(master) or master.startswith("TAPCELL") or spare_cluster(name):
                 continue
             width, height = sizes[master]
             overlap_x = max(0.0, min(x / dbu + width, x1 / dbu) - max(x / dbu, x0 / dbu))
             overlap_y = max(0.0, min(y / dbu + height, y1 / dbu) - max(y / dbu, y0 / dbu))
             filled += overlap_x * overlap_y
         share = 100.0 * filled / ((x1 - x0) * (y1 - y0) / dbu / dbu)
-        failures.check(share <= RESERVE_FILL_PCT, f"reserved area {share:.0f}% filled, at most {RESERVE_FILL_PCT:.0f}%")
+        failures.check(share <= RESERVE_FILL_PCT,
+                       f"reserved area {share:.0f}% filled without spare cells, at most {RESERVE_FILL_PCT:.0f}%")
+
+    # Spare cells
+    check_spares(design, pins, failures)
 
     # Routing layers and scan
     check_layers(design, failures, place_script, "M5")
     trace_chains(design, failures, 4)
 
 
-def check_engine(design, sizes, failures, place_script):
+def check_engine(design, sizes, pins, failures, place_script):
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
     boxes = macro_boxes(design, sizes)
@@ -365,9 +392,156 @@ def check_engine(design, sizes, failures, place_script):
     clock = place("core_clk")
     failures.check(abs(clock[0] - corner[0]) + abs(clock[1] - corner[1]) < 10.0, "core_clk at the inner corner")
 
+    # Spare cells, in the spine or the corner region
+    corner_x = max(p1[3], p3[3])
+    centres = check_spares(design, pins, failures,
+                           lambda x, y: p0[3] <= x <= p1[1] or (x >= corner_x and y <= p1[2]))
+    outside = [cluster for cluster, (x, y) in sorted(centres.items())
+               if not (p0[3] <= x <= p1[1] or (x >= corner_x and y <= p1[2]))]
+    failures.check(centres and not outside,
+                   f"{len(centres) - len(outside)} of {len(centres)} spare clusters centred in the spine or the corner region"
+                   + (f" (not {', '.join(outside[:5])})" if outside else ""))
+
     # Routing layers and scan
     check_layers(design, failures, place_script, "M7")
     trace_chains(design, failures, 17)
+
+
+def spare_cluster(name):
+    match = re.fullmatch(r"spare_([A-Za-z0-9]+)_(\d+|tie)", name)
+    return match.group(1) if match else None
+
+
+def is_general(cluster):
+    return re.fullmatch(r"g\d+", cluster) is not None
+
+
+def spare_clusters(design):
+    clusters = {}
+    for name in design["components"]:
+        cluster = spare_cluster(name)
+        if cluster:
+            clusters.setdefault(cluster, []).append(name)
+    return clusters
+
+
+def cluster_centres(design, clusters):
+    dbu = design["dbu"]
+    centres = {}
+    for cluster, names in clusters.items():
+        points = [design["components"][name][1:3] for name in names]
+        centres[cluster] = (sum(p[0] for p in points) / len(points) / dbu, sum(p[1] for p in points) / len(points) / dbu)
+    return centres
+
+
+def registers(design):
+    dbu = design["dbu"]
+    return {name: (x / dbu, y / dbu) for name, (master, x, y, *_) in design["components"].items()
+            if master.startswith(("SDFH", "DFF")) and not name.startswith("spare_")}
+
+
+def nearest_two(point, centres):
+    """Nearest and second nearest cluster centres as (distance, cluster)"""
+    ranked = sorted((math.dist(point, centre), cluster) for cluster, centre in centres.items())
+    return ranked[:2]
+
+
+def farthest_register(flops, centres):
+    worst = (0.0, None, None)
+    for name, point in flops.items():
+        distance, cluster = nearest_two(point, centres)[0]
+        if distance > worst[0]:
+            worst = (distance, name, cluster)
+    return worst
+
+
+def check_spare_pins(design, pins, clusters, failures):
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+    flops_tied = gates_tied = 0
+    wrong = []
+    for cluster, names in sorted(clusters.items()):
+        tie = f"spare_{cluster}_tie"
+        tie_master = design["components"][tie][0] if tie in design["components"] else None
+        tie_outputs = [pin for pin, direction in pins.get(tie_master, {}).items() if direction == "OUTPUT"]
+        tie_net = next((pin_net[(tie, pin)] for pin in tie_outputs if (tie, pin) in pin_net), None)
+        if tie_net is None:
+            wrong.append(f"{tie} drives no net")
+        else:
+            strangers = [component for component, _ in design["nets"][tie_net] if spare_cluster(component) != cluster]
+            if strangers:
+                wrong.append(f"{tie_net} also reaches {strangers[0]}")
+        for name in names:
+            if name == tie:
+                continue
+            master = design["components"][name][0]
+            faults = []
+            for pin, direction in pins.get(master, {}).items():
+                net = pin_net.get((name, pin))
+                if direction == "OUTPUT" and net is not None:
+                    faults.append(f"{pin} on {net}")
+                elif direction == "INPUT" and (net is None or net != tie_net):
+                    faults.append(f"{pin} on {net or 'no net'}")
+            if not pins.get(master):
+                faults.append(f"no pins known for {master}")
+            if faults:
+                wrong.append(f"{name} {', '.join(faults)}")
+            elif master.startswith("SDFH"):
+                flops_tied += 1
+            else:
+                gates_tied += 1
+    print(f"  spare flops with SI and SE on the tie net and QN open: {flops_tied}")
+    print(f"  spare gates with inputs on the tie net and outputs open: {gates_tied}")
+    failures.check(not wrong, f"{len(wrong)} spare cells or tie nets connected otherwise"
+                   + (f" (first: {wrong[0]})" if wrong else ""))
+
+
+def check_spares(design, pins, failures, judged=None):
+    clusters = spare_clusters(design)
+    spares = [name for names in clusters.values() for name in names]
+    cells = [name for name, (master, *_) in design["components"].items()
+             if not is_macro(master) and not master.startswith(("FILLER", "DECAP", "TAPCELL"))]
+
+    # Counts by type and cluster
+    types = {}
+    for name in spares:
+        master = design["components"][name][0]
+        types[master] = types.get(master, 0) + 1
+    for master, count in sorted(types.items()):
+        print(f"  spare {master}: {count}")
+    general = [cluster for cluster in clusters if is_general(cluster)]
+    targeted = sorted(cluster for cluster in clusters if not is_general(cluster))
+    print(f"  spare cells: {len(spares)} in {len(general)} general and {len(targeted)} targeted clusters"
+          + (f" ({', '.join(targeted)})" if targeted else ""))
+    share = 100.0 * len(spares) / len(cells) if cells else 0.0
+    print(f"  spare share: {len(spares)} of {len(cells)} placed standard cells, {share:.2f}%"
+          " (tie cells counted, fill, tap cells and macros not)")
+    failures.check(bool(general), f"{len(general)} general spare clusters placed")
+    if not clusters:
+        return {}
+
+    # Distance from the registers
+    centres = cluster_centres(design, clusters)
+    flops = registers(design)
+    if judged is not None:
+        # At the top, spares stand only in the spine and the corner region,
+        # so registers elsewhere (the AHB-Lite bridge in the west strip) are
+        # reported and not judged
+        others = {key: point for key, point in flops.items() if not judged(*point)}
+        flops = {key: point for key, point in flops.items() if judged(*point)}
+        far, far_name, far_cluster = farthest_register(others, centres)
+        print(f"  {len(others)} registers outside the spine and the corner region, the farthest"
+              f" {far:.1f} um from a spare cluster centre ({far_name}), reported, not judged")
+    distance, name, cluster = farthest_register(flops, centres)
+    failures.check(name is not None and distance <= MAX_SPARE_DISTANCE_UM,
+                   f"register {name} lies {distance:.1f} um (straight line) from the nearest spare cluster centre ({cluster}),"
+                   f" at most {MAX_SPARE_DISTANCE_UM:.0f} over {len(flops)} registers")
+
+    # Spares unused
+    check_spare_pins(design, pins, clusters, failures)
+    return centres
 
 
 def channel_between(banks, x0, x1):
@@ -394,6 +568,7 @@ def main():
         failures.check(False, f"{args.def_file} exists")
         return 1
     sizes = read_lef_sizes(lefs)
+    pins = read_lef_pins(lefs)
     design = read_def(args.def_file)
     missing = {master for master, *_ in design["components"].values() if master not in sizes}
     failures.check(not missing, f"every master has a LEF size ({len(missing)} missing)")
@@ -406,9 +581,9 @@ def main():
         else:
             print(f"  no routed layout at {args.routed}, so no routed utilization")
     if args.level == "partition":
-        check_partition(design, sizes, failures, os.path.join(args.flow, "partition", "place.tcl"), routed)
+        check_partition(design, sizes, pins, failures, os.path.join(args.flow, "partition", "place.tcl"), routed)
     else:
-        check_engine(design, sizes, failures, os.path.join(args.flow, "engine", "place.tcl"))
+        check_engine(design, sizes, pins, failures, os.path.join(args.flow, "engine", "place.tcl"))
     print(f"check: {len(failures.items)} failed")
     return 1 if failures.items else 0
 

@@ -210,6 +210,28 @@ ir-total:
 layout-figures:
 	$(PYTHON) scripts/layout_figures.py --level nnp_partition $(PB)/$(NETLIST_STAGE).def --level nnp_engine $(EB)/$(NETLIST_STAGE).def --max-slvt 25
 
+# Spare grid with one general cluster taken out of a copy of the placed
+# layout. The floorplan check must fail on the register distance, so a crash
+# or a missing layout fails this target too.
+SPARE_HOLE_LEVEL ?= partition
+SPARE_HOLE_CLUSTER ?=
+spare_hole_def = $(if $(filter engine,$(SPARE_HOLE_LEVEL)),$(EB),$(PB))/2_place.def
+spare_hole_lef = $(if $(filter engine,$(SPARE_HOLE_LEVEL)),--lef $(PB)/nnp_partition.lef)
+
+.PHONY: floorplan-spare-hole
+floorplan-spare-hole:
+	@rm -rf $(CB)/spare-hole
+	@mkdir -p $(CB)/spare-hole
+	$(PYTHON) scripts/spare_hole.py $(spare_hole_def) $(CB)/spare-hole/2_place.def $(if $(SPARE_HOLE_CLUSTER),--cluster $(SPARE_HOLE_CLUSTER))
+	@if $(PYTHON) flow/check_floorplan.py $(SPARE_HOLE_LEVEL) $(CB)/spare-hole/2_place.def $(spare_hole_lef) > $(CB)/spare-hole/check.log 2>&1; then \
+	  echo "floorplan-spare-hole: FAIL, the check passed the layout with a hole"; exit 1; \
+	fi
+	@grep "^check: [1-9][0-9]* failed" $(CB)/spare-hole/check.log > /dev/null \
+	  || { tail -5 $(CB)/spare-hole/check.log; echo "floorplan-spare-hole: FAIL, the check did not finish"; exit 1; }
+	@grep "^FAIL: register .* from the nearest spare cluster centre" $(CB)/spare-hole/check.log \
+	  || { echo "floorplan-spare-hole: FAIL, the check failed without a distance message"; exit 1; }
+	@echo "floorplan-spare-hole: PASS, the check caught the hole"
+
 # Checks on the sources, on the layouts, and on the sign-off's own outputs
 .PHONY: own-checks own-checks-rtl own-checks-layout own-checks-signoff
 own-checks-rtl: xcheck bench-banks bench-control bench-wrap bench-budget bench-budget-fault

@@ -892,6 +892,13 @@ def main():
 
     layout = Netlist(args.layout, cells)
     patched = Netlist(args.patched, cells)
+
+    # Leave out the unused spare cells, which the RTL has no part of
+    spares = [name for name in layout.instances if name.startswith("spare_")]
+    for name in spares:
+        del layout.instances[name]
+    if spares:
+        log(f"{len(spares)} spare cells of the layout left out")
     for netlist in (layout, patched):
         netlist.connect()
         log(f"{netlist.path}: {len(netlist.instances)} instances")

@@ -239,13 +239,21 @@ class Level:
         return bits
 
     def scan_flop_count(self):
+        """Scan flops that must be on a chain, and unused spare flops, which
+        stay out of the chains until a change takes them"""
         count = 0
+        spares = 0
         for cell, instance, pins in self.netlist.modules[self.name]["instances"]:
             if SCAN_FLOP.match(cell):
-                count += 1
+                if instance.startswith("spare_") and not pins.get("QN"):
+                    spares += 1
+                else:
+                    count += 1
             elif cell in self.netlist.modules:
-                count += self.child(cell).scan_flop_count()
-        return count
+                inner, inner_spares = self.child(cell).scan_flop_count()
+                count += inner
+                spares += inner_spares
+        return count, spares
 
 
 class ChainError(Exception):
@@ -296,8 +304,8 @@ def main():
     for index, out_index, *_ in rows:
         if index != out_index:
             errors.append(f"scan_in[{index}] ends on scan_out[{out_index}]")
-    total = level.scan_flop_count()
-    print(f"scan: {len(flops)} of {total} scan flops on chains")
+    total, spares = level.scan_flop_count()
+    print(f"scan: {len(flops)} of {total} scan flops on chains, {spares} unused spare flops left out")
     if len(flops) != total:
         errors.append(f"{total - len(flops)} scan flops on no chain")
     if rows:

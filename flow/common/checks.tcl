@@ -5,11 +5,13 @@
 #
 # Once the port delays count from a register's clock pin, the timer lists an
 # input port that drives nothing as an unconstrained endpoint of its own.
-# Such a port is reported and passed over.
+# Such a port is reported and passed over, as are the clock pins of spare
+# flops, which are tied low until a change joins them to the tree.
 proc check_constraints {} {
   with_output_to_variable text { check_setup -verbose }
   set gaps {}
   set unread {}
+  set spare_clocks 0
   set lines [split [string trim $text] \n]
   for {set index 0} {$index < [llength $lines]} {incr index} {
     set line [lindex $lines $index]
@@ -23,12 +25,24 @@ proc check_constraints {} {
           lappend gaps "unconstrained endpoint $name"
         }
       }
+    } elseif {[regexp {unclocked register/latch pins} $line]} {
+      while {[regexp {^\s+(\S+)$} [lindex $lines $index+1] -> name]} {
+        incr index
+        if {[regexp {^spare_[^/]+/CLK$} $name]} {
+          incr spare_clocks
+        } else {
+          lappend gaps "unclocked register pin $name"
+        }
+      }
     } elseif {[string trim $line] ne ""} {
       lappend gaps $line
     }
   }
   if {[llength $unread]} {
     puts "check: unread inputs passed over: $unread"
+  }
+  if {$spare_clocks} {
+    puts "check: $spare_clocks clock pins of spare flops, tied low, passed over"
   }
   if {[llength $gaps]} {
     puts [join $gaps \n]

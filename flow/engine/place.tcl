@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/libraries.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 read_db $::env(RESULTS)/1_floorplan.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -79,6 +80,24 @@ check_constraints
 global_placement -incremental -timing_driven -routability_driven -density 0.70
 puts "place: incremental global placement done"
 
+# Set down the spare cells: a general grid over the spine and the corner
+# region, and a cluster beside each register that the energy change widens
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }]
+set boxes [lmap partition $partitions { lmap value [list [[$partition getBBox] xMin] [[$partition getBBox] yMin] \
+  [[$partition getBBox] xMax] [[$partition getBBox] yMax]] { ord::dbu_to_microns $value } }]
+set spine_box [list [lindex $boxes 0 2] [lindex $core_box 1] [lindex $boxes 1 0] [lindex $core_box 3]]
+set corner_box [list [lindex $boxes 1 2] [lindex $core_box 1] [lindex $core_box 2] [lindex $boxes 1 1]]
+set spare_pitch 35.0
+set clusters {}
+foreach centre [spare_grid g [list $spine_box $corner_box] $spare_pitch] {
+  lappend clusters [concat $centre [list $::spare_general]]
+}
+foreach {name pattern types} $::spare_energy_change {
+  lappend clusters [concat $name [register_middle $pattern] [list $types]]
+}
+place_spares $clusters
+
 # Free the port registers, then repair slew, load and fan-out, which builds
 # the scan enable's buffer tree
 foreach inst $held {
@@ -88,8 +107,9 @@ estimate_parasitics -placement
 repair_design
 puts "place: design repaired"
 
-# Legalize
+# Legalize, then hold the spares where they stand
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement -verbose
 check_macros

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/libraries.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 read_db $::env(RESULTS)/1_floorplan.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -39,13 +40,30 @@ check_constraints
 global_placement -incremental -timing_driven -routability_driven -density 0.70
 puts "place: incremental global placement done"
 
+# Set down the spare cells: a general grid over the core, and a cluster for
+# the arbitration change in the room beside the bank arbiter
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }]
+set spare_pitch 35.0
+set clusters {}
+foreach centre [spare_grid g [list $core_box] $spare_pitch] {
+  lappend clusters [concat $centre [list $::spare_general]]
+}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend clusters [list arbiter [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]] $::spare_arbiter]
+  }
+}
+place_spares $clusters
+
 # Repair slew, load and fan-out, which builds the scan enable's buffer tree
 estimate_parasitics -placement
 repair_design
 puts "place: design repaired"
 
-# Legalize
+# Legalize, then hold the spares where they stand
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement -verbose
 check_macros
