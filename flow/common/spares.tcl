@@ -21,49 +21,54 @@ set ::spare_general {
 set ::spare_tie TIELOx1_ASAP7_75t_R
 
 # The cluster beside the bank arbiter holds the arbitration change mapped
-# onto spare types, with a quarter more of each type
+# onto spare types, with half as many again of each type, since the mapping
+# follows the base layout's timing and shifts between types from one base
+# to the next
 set ::spare_arbiter {
   SDFHx1_ASAP7_75t_L 2
-  AO332x1_ASAP7_75t_L 40
+  AO332x1_ASAP7_75t_L 48
   AO32x1_ASAP7_75t_L 12
-  AO21x1_ASAP7_75t_L 8
+  AO21x1_ASAP7_75t_L 14
   AND2x2_ASAP7_75t_L 12
-  AND3x1_ASAP7_75t_L 3
+  AND3x1_ASAP7_75t_L 5
   OR2x2_ASAP7_75t_L 9
-  OR3x1_ASAP7_75t_L 4
+  OR3x1_ASAP7_75t_L 8
   NAND2x1_ASAP7_75t_L 9
   NOR2x1_ASAP7_75t_L 4
   AOI21x1_ASAP7_75t_L 8
   OAI21x1_ASAP7_75t_L 9
   AOI22x1_ASAP7_75t_L 2
-  INVx1_ASAP7_75t_L 25
+  OA332x1_ASAP7_75t_L 3
+  INVx1_ASAP7_75t_L 32
   INVx2_ASAP7_75t_L 4
 }
 
 # Clusters beside each register that the energy change widens: name,
-# register, and its share of the change mapped onto spare types with a
-# quarter more of each type. The fitting network's energy crosses u_part3
+# register, and its share of the change mapped onto spare types with half
+# as many again of each type. The fitting network's energy crosses u_part3
 # to the register block, so strong buffers stand at both ends.
-set ::spare_row {SDFHx1_ASAP7_75t_R 4 AO32x1_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 4}
+set ::spare_row {SDFHx1_ASAP7_75t_R 5 AO32x1_ASAP7_75t_L 5 INVx1_ASAP7_75t_L 5}
 set ::spare_energy_change [list \
   atom {^u_regs\.energy_atom\[} {
-    SDFHx1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_L 27 OAI21x1_ASAP7_75t_L 17 INVx1_ASAP7_75t_L 13 OR2x2_ASAP7_75t_L 10
-    OR3x1_ASAP7_75t_L 8 AO32x1_ASAP7_75t_L 7 AND2x2_ASAP7_75t_L 5 AND3x1_ASAP7_75t_L 5 INVx2_ASAP7_75t_L 5
-    NAND2x1_ASAP7_75t_L 5 NOR2x1_ASAP7_75t_L 5 OA332x1_ASAP7_75t_L 3 AO22x1_ASAP7_75t_L 2 AO332x1_ASAP7_75t_L 2
+    SDFHx1_ASAP7_75t_R 2 AO21x1_ASAP7_75t_L 27 OAI21x1_ASAP7_75t_L 17 INVx1_ASAP7_75t_L 23 OR2x2_ASAP7_75t_L 10
+    OR3x1_ASAP7_75t_L 8 AO32x1_ASAP7_75t_L 17 AND2x2_ASAP7_75t_L 5 AND3x1_ASAP7_75t_L 8 INVx2_ASAP7_75t_L 5
+    NAND2x1_ASAP7_75t_L 5 NOR2x1_ASAP7_75t_L 5 OA332x1_ASAP7_75t_L 8 AO22x1_ASAP7_75t_L 2 AO332x1_ASAP7_75t_L 2
     INVx4_ASAP7_75t_L 2
   } \
   arrival {^u_regs\.energy_arrival\[} {
-    SDFHx1_ASAP7_75t_R 7 AO32x1_ASAP7_75t_L 7 INVx1_ASAP7_75t_L 3 BUFx12f_ASAP7_75t_L 6
+    SDFHx1_ASAP7_75t_R 8 AO32x1_ASAP7_75t_L 8 INVx1_ASAP7_75t_L 3 BUFx12f_ASAP7_75t_L 6
   } \
   energy {^u_fit\.energy_value\[} {
-    SDFHx1_ASAP7_75t_R 7 INVx1_ASAP7_75t_L 14 AO21x1_ASAP7_75t_L 5 AO22x1_ASAP7_75t_L 5 AO32x1_ASAP7_75t_L 5
-    OR2x2_ASAP7_75t_L 5 AND2x2_ASAP7_75t_L 3 OAI21x1_ASAP7_75t_L 3 AO332x1_ASAP7_75t_L 2 MAJx2_ASAP7_75t_L 2
-    XOR2x1_ASAP7_75t_L 2 XNOR2x1_ASAP7_75t_L 2 BUFx12f_ASAP7_75t_L 6
+    SDFHx1_ASAP7_75t_R 8 INVx1_ASAP7_75t_L 20 AO21x1_ASAP7_75t_L 5 AO22x1_ASAP7_75t_L 5 AO32x1_ASAP7_75t_L 5
+    OR2x2_ASAP7_75t_L 5 AND2x2_ASAP7_75t_L 6 OAI21x1_ASAP7_75t_L 9 AO332x1_ASAP7_75t_L 2 MAJx2_ASAP7_75t_L 3
+    XOR2x1_ASAP7_75t_L 2 XNOR2x1_ASAP7_75t_L 5 AOI21x1_ASAP7_75t_L 8 AOI22x1_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 8
+    NOR2x1_ASAP7_75t_L 2 AND3x1_ASAP7_75t_L 2 OR3x1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 5 BUFx12f_ASAP7_75t_L 6
   } \
   pick {^u_fit\.pick_energy\[} {
-    SDFHx1_ASAP7_75t_R 4 AO32x1_ASAP7_75t_L 4 OA332x1_ASAP7_75t_L 4 OAI21x1_ASAP7_75t_L 4 OR2x2_ASAP7_75t_L 4
+    SDFHx1_ASAP7_75t_R 5 AO32x1_ASAP7_75t_L 4 OA332x1_ASAP7_75t_L 9 OAI21x1_ASAP7_75t_L 4 OR2x2_ASAP7_75t_L 4
+    INVx1_ASAP7_75t_L 5
   } \
-  b3 {^u_fit\.b3\[} {SDFHx1_ASAP7_75t_R 5 AO32x1_ASAP7_75t_L 5 INVx1_ASAP7_75t_L 3} \
+  b3 {^u_fit\.b3\[} {SDFHx1_ASAP7_75t_R 6 AO32x1_ASAP7_75t_L 6 INVx1_ASAP7_75t_L 3} \
   row0 {^u_fit\.g_row\[0\]\.u_row\.energy_value\[} $::spare_row \
   row1 {^u_fit\.g_row\[1\]\.u_row\.energy_value\[} $::spare_row \
   row2 {^u_fit\.g_row\[2\]\.u_row\.energy_value\[} $::spare_row \

@@ -245,7 +245,7 @@ proc nearest_room {moved} {
 # path whose ends lie on two sides of the block then crosses it twice. At
 # the drivers' edge the path crosses it once, with the whole logic before
 # the crossing.
-proc place_new_cells {cells room reach {keep_off {}}} {
+proc place_new_cells {cells room reach {keep_off {}} {legalize 1}} {
   lassign $room x_low y_low x_high y_high
   set reach [ord::microns_to_dbu $reach]
   set blocks {}
@@ -313,7 +313,9 @@ proc place_new_cells {cells room reach {keep_off {}}} {
   if {[llength $blocks]} {
     puts "eco: $snapped new cells moved off [join $keep_off {, }] to their drivers' side in the last pass"
   }
-  legalize_only $cells
+  if {$legalize} {
+    legalize_only $cells
+  }
 }
 
 # A new register that widens an existing one (u_fit.b3[15] beside
@@ -799,4 +801,96 @@ proc route_in_detail {top_layer report cells} {
   drop_wires [cell_nets [neighbourhood $cells 1]]
   global_route -end_incremental
   detailed_route {*}$options
+}
+
+# Hand each new cell's connections to a free spare of its type and remove
+# the cell. The cell nearest to a free spare goes first, so that cells
+# with a spare close by keep it. Returns a dict from each new cell to its
+# spare. A spare is free while no output of it is connected.
+proc take_spares {cells} {
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} {
+      continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      dict lappend free [[$inst getMaster] getName] $inst
+    }
+  }
+  set taken {}
+  set left $cells
+  set farthest 0
+  while {[llength $left]} {
+    set best ""
+    set best_distance inf
+    foreach inst $left {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
+        error "eco: no free spare $master left for [$inst getName]"
+      }
+      lassign [$inst getLocation] x y
+      foreach spare [dict get $free $master] {
+        set span [distance $spare $x $y]
+        if {$span < $best_distance} {
+          set best [list $inst $spare]
+          set best_distance $span
+        }
+      }
+    }
+    lassign $best inst spare
+    set farthest [expr {max($farthest, $best_distance)}]
+    dict set free [[$inst getMaster] getName] [lsearch -all -inline -not -exact [dict get $free [[$inst getMaster] getName]] $spare]
+    set left [lsearch -all -inline -not -exact $left $inst]
+
+    # Free the spare's inputs from the tie, then move each connection. The
+    # spare and its tie net are kept from optimization, which also bars
+    # these edits, so the mark comes off for them and goes back after.
+    set kept [$spare isDoNotTouch]
+    $spare setDoNotTouch 0
+    set tie_net [[ord::get_db_block] findNet "[regsub {_[0-9]+$} [$spare getName] {}]_low"]
+    $tie_net setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$spare findITerm $pin] connect $net
+    }
+    $spare setDoNotTouch $kept
+    $tie_net setDoNotTouch 1
+    dict set taken $inst $spare
+    odb::dbInst_destroy $inst
+  }
+
+  # Tie again the inputs that the change leaves open, as the scan pins of a
+  # flop before it joins a chain
+  foreach {inst spare} $taken {
+    set tie [[ord::get_db_block] findNet "[regsub {_[0-9]+$} [$spare getName] {}]_low"]
+    set kept [$spare isDoNotTouch]
+    $spare setDoNotTouch 0
+    $tie setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && ![regexp {^(CLK|SI|SE)$} [[$iterm getMTerm] getName]]} {
+        $iterm connect $tie
+      }
+    }
+    $spare setDoNotTouch $kept
+    $tie setDoNotTouch 1
+  }
+  puts [format "eco: %d spares taken, the farthest %.1f um from where its cell would stand" \
+    [dict size $taken] [ord::dbu_to_microns $farthest]]
+  return $taken
 }
