@@ -5,9 +5,9 @@ include tools/spares.mk
 # Each change starts from the routed base of its level and takes the cone
 # that the all-layer stage extracts there, mapped onto the spare types. The
 # top takes the metal-only partition's views and GDS. These stages time the
-# functional mode, as sign-off does, since they repair nothing and the
-# layout mode's margins on the paths that the changes lengthen are for the
-# base alone.
+# functional mode where they can, as sign-off does, since they repair
+# nothing and the layout mode's margins on the paths that the changes
+# lengthen are for the base alone.
 METAL_BUILD := $(BUILD)/metal
 MPB := $(METAL_BUILD)/partition
 MEB := $(METAL_BUILD)/engine
@@ -22,7 +22,7 @@ $(1)/spare.patch: $(2) $(ECO_START_$(4))/6_final.odb scripts/spare_map.py flow/e
 	@mkdir -p $(1)/logs
 	$(PYTHON) scripts/spare_map.py extract --patch $(2) --liberty $(3) --module $(1)/patch_logic.v --ports $(1)/patch_ports.txt \
 	  > $(1)/logs/map.log 2>&1 || { tail -5 $(1)/logs/map.log; exit 1; }
-	$(5) SIGNOFF_MODE=func ECO_START=$(abspath $(ECO_START_$(4)))/6_final.odb PATCH_PORTS=$(abspath $(1))/patch_ports.txt \
+	$(5) SIGNOFF_MODE=$$(METAL_MODE_$(4)) ECO_START=$(abspath $(ECO_START_$(4)))/6_final.odb PATCH_PORTS=$(abspath $(1))/patch_ports.txt \
 	PATCH_SDC=$(abspath $(1))/patch_times.sdc $$(call run_pnr_eco,flow/eco/patch_times.tcl) > $(1)/logs/times.log 2>&1 \
 	  || { tail -5 $(1)/logs/times.log; exit 1; }
 	@grep -h "^times:" $(1)/logs/times.log
@@ -39,7 +39,14 @@ SPARE_TYPE_NAMES = $(foreach type,$(SPARE_LOGIC),$(type)_ASAP7_75t_L)
 # The partition's general clusters hold dozens of each general type. Of the
 # wider types, only AO332x1 comes in numbers, in the arbiter cluster.
 SPARE_SCARCE_eco1 := $(foreach type,INVx1 AND3x1 OR3x1 AO21x1 AO32x1 OA332x1 MAJx2,$(type)_ASAP7_75t_L)
-SPARE_SCARCE_eco2 :=
+# The top holds four AO332x1 and three MAJx2
+SPARE_SCARCE_eco2 := AO332x1_ASAP7_75t_L MAJx2_ASAP7_75t_L
+# Mode of the timing that maps and judges each change. The top's
+# functional mode stops the router's session at the search for the port
+# registers behind the partitions' views, so the top takes the eco mode,
+# which leaves scan_en free and drops the base's margins.
+METAL_MODE_eco1 := func
+METAL_MODE_eco2 := eco
 ECO_START_eco1 = $(ECO_PARTITION_START)
 ECO_START_eco2 = $(ECO_ENGINE_START)
 $(eval $(call spare_map_rules,$(MPB),$(ECO_PB)/eco.patch,$(ECO_PARTITION_LIBS),eco1,$$(partition_corner_env)))
@@ -49,7 +56,7 @@ $(eval $(call spare_map_rules,$(MEB),$(ECO_EB)/eco.patch,$(ECO_ENGINE_LIBS),eco2
 
 $(MPB)/6_final.odb: $(MPB)/spare.patch $(ECO_PARTITION_START)/6_final.odb $(METAL_STAGE_SCRIPTS) $(PARTITION_CORNER_LIBS)
 	@echo "metal-partition: ECO 1 on the partition's spares"
-	$(partition_corner_env) SIGNOFF_MODE=func RESULTS=$(abspath $(MPB)) ECO_START=$(abspath $(ECO_PARTITION_START))/6_final.odb \
+	$(partition_corner_env) SIGNOFF_MODE=$(METAL_MODE_eco1) RESULTS=$(abspath $(MPB)) ECO_START=$(abspath $(ECO_PARTITION_START))/6_final.odb \
 	ECO_PATCH=$(abspath $(MPB))/spare.patch ECO_LEVEL=partition \
 	$(call run_pnr_eco,flow/eco/metal.tcl) > $(MPB)/logs/eco.log 2>&1 || { tail -20 $(MPB)/logs/eco.log; exit 1; }
 	@grep -h "^eco: " $(MPB)/logs/eco.log
@@ -92,24 +99,30 @@ metal-partition-views: $(foreach corner,$(CORNERS),$(MPB)/nnp_partition_$(corner
 
 # ---------------------------------------------------------------- ECO 2, top
 
+# The top holds the ECO 1 partition that the revision delivers: the
+# metal-only one, or the all-layer one where ECO 1 missed metal-only
+METAL_PARTITION ?= $(MPB)
+
+# Drive the new nets that cross a partition through a pair of strong spares
+METAL_LONG_NETS ?= 0
 metal_engine_env = $(engine_corner_env) \
-  MACRO_LEFS="$(foreach m,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(abspath $(MPB))/nnp_partition.lef" \
-  MACRO_LIBS="$(foreach m,$(ENGINE_MACROS),$(abspath $(MB))/$(m)_CORNER.lib) $(abspath $(MPB))/nnp_partition_CORNER.lib"
+  MACRO_LEFS="$(foreach m,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(abspath $(METAL_PARTITION))/nnp_partition.lef" \
+  MACRO_LIBS="$(foreach m,$(ENGINE_MACROS),$(abspath $(MB))/$(m)_CORNER.lib) $(abspath $(METAL_PARTITION))/nnp_partition_CORNER.lib"
 
 $(MEB)/6_final.odb: $(MEB)/spare.patch $(ECO_ENGINE_START)/6_final.odb $(METAL_STAGE_SCRIPTS) $(ENGINE_CORNER_LIBS) \
-  $(foreach corner,$(CORNERS),$(MPB)/nnp_partition_$(corner).lib)
+  $(foreach corner,$(CORNERS),$(METAL_PARTITION)/nnp_partition_$(corner).lib)
 	@echo "metal-engine: ECO 2 on the top's spares"
-	$(metal_engine_env) SIGNOFF_MODE=func RESULTS=$(abspath $(MEB)) ECO_START=$(abspath $(ECO_ENGINE_START))/6_final.odb \
+	$(metal_engine_env) SIGNOFF_MODE=$(METAL_MODE_eco2) ECO_LONG_NETS=$(METAL_LONG_NETS) RESULTS=$(abspath $(MEB)) ECO_START=$(abspath $(ECO_ENGINE_START))/6_final.odb \
 	ECO_PATCH=$(abspath $(MEB))/spare.patch ECO_LEVEL=engine \
 	$(call run_pnr_eco,flow/eco/metal.tcl) > $(MEB)/logs/eco.log 2>&1 || { tail -20 $(MEB)/logs/eco.log; exit 1; }
 	@grep -h "^eco: " $(MEB)/logs/eco.log
 $(MEB)/6_final.def $(MEB)/6_final.v $(MEB)/6_final.spef: $(MEB)/6_final.odb
 	@test -f $@
 
-$(MEB)/6_final.gds: $(MEB)/6_final.def $(MPB)/6_final.gds flow/common/stream.py
+$(MEB)/6_final.gds: $(MEB)/6_final.def $(METAL_PARTITION)/6_final.gds flow/common/stream.py
 	@echo "metal-engine: GDS merge"
 	$(call run_stream,$<,nnp_engine,$@.tmp,$(CELL_LEFS) $(foreach m,$(ENGINE_MACROS) $(PARTITION_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
-	  $(MPB)/nnp_partition.lef,$(CELL_GDS) $(MPB)/6_final.gds) > $(MEB)/logs/gds.log 2>&1 || { tail -20 $(MEB)/logs/gds.log; exit 1; }
+	  $(METAL_PARTITION)/nnp_partition.lef,$(CELL_GDS) $(METAL_PARTITION)/6_final.gds) > $(MEB)/logs/gds.log 2>&1 || { tail -20 $(MEB)/logs/gds.log; exit 1; }
 	@mv $@.tmp $@
 
 MEEQ := $(MEB)/equivalence

@@ -52,6 +52,12 @@ place_new_cells $new_cells $room 0.0 $keep_off 0
 set taken [take_spares $new_cells]
 set spares [dict values $taken]
 
+# Drive nets that cross a partition through a strong spare buffer at each
+# end
+if {[info exists ::env(ECO_LONG_NETS)] && $::env(ECO_LONG_NETS)} {
+  set spares [concat $spares [buffer_long_nets $spares BUFx12f_ASAP7_75t_L 150.0]]
+}
+
 # Clock the new registers from a leaf and stitch them into the chains
 set touched [cell_nets $spares]
 set stitched {}

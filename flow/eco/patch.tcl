@@ -894,3 +894,95 @@ proc take_spares {cells} {
     [dict size $taken] [ord::dbu_to_microns $farthest]]
   return $taken
 }
+
+# Put a pair of strong spare buffers on each net of the given cells whose
+# loads lie farther than reach (um) from its driver: one beside the driver
+# and one beside the loads, so that the long wire between them is driven
+# hard. Returns the buffers taken.
+proc buffer_long_nets {cells master reach} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $master
+        && [[$inst findITerm Y] getNet] eq "NULL"} {
+      lappend free $inst
+    }
+  }
+  set taken {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] driver_x driver_y
+      set loads {}
+      set sum_x 0
+      set sum_y 0
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads $other
+          lassign [[$other getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      set load_x [expr {$sum_x / [llength $loads]}]
+      set load_y [expr {$sum_y / [llength $loads]}]
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $reach} {
+        continue
+      }
+      if {[llength $free] < 2} {
+        error "eco: too few free $master spares for the long net [$net getName]"
+      }
+      set pair {}
+      foreach {x y} [list $driver_x $driver_y $load_x $load_y] {
+        set best [lindex $free 0]
+        foreach spare $free {
+          if {[distance $spare $x $y] < [distance $best $x $y]} {
+            set best $spare
+          }
+        }
+        lappend pair $best
+        set free [lsearch -all -inline -not -exact $free $best]
+      }
+      lassign $pair near far
+      set middle [odb::dbNet_create $block "[$net getName]_long"]
+      set end [odb::dbNet_create $block "[$net getName]_far"]
+      foreach spare $pair {
+        $spare setDoNotTouch 0
+        set tie_net [[$spare findITerm A] getNet]
+        $tie_net setDoNotTouch 0
+        [$spare findITerm A] disconnect
+        $tie_net setDoNotTouch 1
+      }
+      set owner [$iterm getInst]
+      set kept [$owner isDoNotTouch]
+      $owner setDoNotTouch 0
+      [$near findITerm A] connect $net
+      $owner setDoNotTouch $kept
+      [$near findITerm Y] connect $middle
+      [$far findITerm A] connect $middle
+      [$far findITerm Y] connect $end
+      foreach load $loads {
+        set owner [$load getInst]
+        set kept [$owner isDoNotTouch]
+        $owner setDoNotTouch 0
+        $load disconnect
+        $load connect $end
+        $owner setDoNotTouch $kept
+      }
+      foreach spare $pair {
+        $spare setDoNotTouch 1
+      }
+      lappend taken $near $far
+      puts [format "eco: %s buffered by %s and %s over %.1f um" [$net getName] [$near getName] [$far getName] \
+        [ord::dbu_to_microns [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]]]
+    }
+  }
+  return $taken
+}
