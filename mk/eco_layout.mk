@@ -112,7 +112,7 @@ $(ECO_EB)/eco.stamp: $(ECO_EB)/cone.stamp $(ECO_PB)/eco.stamp FORCE
 
 # The top places the patched partition's views; ECO 1 moves no pin, so the
 # base floorplan takes them unchanged
-eco_engine_env = $(engine_corner_env) SIGNOFF_MODE=eco \
+eco_engine_env = $(engine_corner_env) \
   MACRO_LEFS="$(foreach m,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(abspath $(ECO_PARTITION_VIEWS))/nnp_partition.lef" \
   MACRO_LIBS="$(foreach m,$(ENGINE_MACROS),$(abspath $(MB))/$(m)_CORNER.lib) $(abspath $(ECO_PARTITION_VIEWS))/nnp_partition_CORNER.lib"
 

@@ -43,10 +43,10 @@ SPARE_SCARCE_eco1 := $(foreach type,INVx1 AND3x1 OR3x1 AO21x1 AO32x1 OA332x1 MAJ
 SPARE_SCARCE_eco2 := AO332x1_ASAP7_75t_L MAJx2_ASAP7_75t_L
 # Mode of the timing that maps and judges each change. The top's
 # functional mode stops the router's session at the search for the port
-# registers behind the partitions' views, so the top takes the eco mode,
-# which leaves scan_en free and drops the base's margins.
+# registers behind the partitions' views, so the top takes the layout
+# mode, which differs from it only in leaving scan_en free.
 METAL_MODE_eco1 := func
-METAL_MODE_eco2 := eco
+METAL_MODE_eco2 := layout
 ECO_START_eco1 = $(ECO_PARTITION_START)
 ECO_START_eco2 = $(ECO_ENGINE_START)
 $(eval $(call spare_map_rules,$(MPB),$(ECO_PB)/eco.patch,$(ECO_PARTITION_LIBS),eco1,$$(partition_corner_env)))

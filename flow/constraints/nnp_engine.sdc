@@ -1,8 +1,7 @@
 # Engine constraints
 
 # Select the mode. The layout mode times functional paths at speed and leaves
-# scan_en free, so that the flow also repairs hold on the shift paths. The
-# eco mode is the layout mode without the base layout's margins.
+# scan_en free, so that the flow also repairs hold on the shift paths.
 set mode layout
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -136,7 +135,7 @@ set_false_path -hold -from $core_sources -to [get_clocks fab_clk]
 # mode leaves it free so that the flow builds its buffer tree and repairs
 # hold on the shift paths, and bounds it to two core periods, since it
 # settles a whole shift cycle ahead of any edge that uses it.
-if {$mode in {layout eco}} {
+if {$mode eq "layout"} {
   set_input_delay -clock core_clk 0 [get_ports scan_en]
   # Bound the scan enable to two core periods
   set_max_delay [expr {2 * $core_period}] -from [get_ports scan_en]
@@ -145,16 +144,11 @@ if {$mode in {layout eco}} {
   # sign-off modes hold it constant, so hold buffers on its tree would only
   # slow it.
   set_false_path -hold -from [get_ports scan_en]
-}
 
-# Keep margin in the base layout on the paths that the energy saturation
-# (ECO 2) lengthens, since a metal-only change can neither size nor buffer
-# them and an all-layer one may repair only near its new logic. ECO 2 widens
-# the fitting network's energy add into u_fit.energy_value by five carry
-# stages, which routed at -362 ps and repaired to -30 ps on a base without
-# margin, and its four new b3 bits load the weight word's nets. The ECO
-# stages time the eco mode, which drops these margins.
-if {$mode eq "layout"} {
-  set_max_delay [expr {$core_period - 100}] -to [get_cells {u_fit.energy_value* u_fit.pick_energy*}]
-  set_max_delay [expr {$core_period - 40}] -from [get_cells {u_fit.weight_word*}]
+  # Keep 60 ps in hand on the fitting network's energy add, from the picked
+  # row energy and b3 into u_fit.energy_value. The energy saturation (ECO 2)
+  # widens the add by five carry stages, which a repair near its new cells
+  # brought only to -29.4 ps on the spare-bearing base without this margin.
+  set_max_delay [expr {$core_period - 60}] -from [get_cells {u_fit.pick_energy* u_fit.b3*}] \
+    -to [get_cells {u_fit.energy_value*}]
 }

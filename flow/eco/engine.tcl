@@ -69,13 +69,14 @@ puts "eco: routed slacks (setup hold) $routed_slacks"
 puts "eco: worst slack at the new cells (setup hold) [cell_slacks $new_cells]"
 
 # Repair the neighbourhood of the new logic where the change costs slack,
-# in up to two rounds. Every other cell and net is held, and only what
+# in up to four rounds, since on the spare-bearing base the second left the
+# energy add 30 ps short. Every other cell and net is held, and only what
 # repair touched moves. The margins are those of the top's crossing-wire
 # stage, whose hold margin of 5 ps covers the largest difference between
 # the flow's and sign-off's hold slack found on the top (4.1 ps).
 set setup_margin 2
 set hold_margin 5
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   lassign [cell_slacks $new_cells] new_setup new_hold
   if {$new_setup >= $setup_margin && $new_hold >= $hold_margin} {
     break

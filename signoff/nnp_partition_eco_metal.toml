@@ -1,0 +1,81 @@
+include = "signoff/nnp_partition.limits.toml"
+design = "designs/nnp_partition_eco.json"
+
+[files]
+synth = "build/eco/synth/partition/1_synth.v"
+def = "build/metal/partition/6_final.def"
+gds = "build/metal/partition/6_final.gds"
+
+# The metal-only change on the routed base: every cell of the base layers
+# stands as it stood, fill too, with the ports, pins, outline and clock
+# tree. Only wires and vias change.
+[frozen]
+start = "build/partition/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+except = ["spare_*"]
+reason = "the spare flop that takes ECO 1's new register of the bank arbiter joins an existing clock leaf; only spare flops can become sinks, so the pattern excepts no other cell"
+
+# The change's own targets: ECO 1 adds or moves at most 250 cells, none in a
+# metal-only change
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 250
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/nnp_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/nnp_partition.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+# Port budgets between the levels: every port is registered on both sides,
+# and the partition's own 40% of the period (375 ps) is its logic budget
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.532]
+output_ns = [0.0, 0.532]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# The top's macros, for the engine testbench that tests the partition where it stands
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+# Synthesis joins registers of the contraction array's alignment pipeline
+# with equal registers that it proves hold the same value from reset on, so
+# the register-by-register comparison loses them. The equivalence check of
+# the placed netlist against the RTL proves the two equal, and the rest is
+# judged by the random runs.
+[[retimed]]
+registers = ["u_contract.*"]
+reason = "synthesis merges equal alignment registers of the contraction array; the equivalence check of the flow proves the netlist equal to the RTL"
