@@ -9,7 +9,8 @@ plusargs) or run record that covers it. The status column is filled from the
 runs. A bench result is from the engine testbench under Verilator at commit
 6872e79, where all 12 runs pass from zero, all-ones and three random start
 states. Rows L1 and L2 come from the layout runs after RTL freeze. Rows V1 to V3 are
-gaps in verification found after release 1.0. A finding whose proof needs a layout run beyond placement reads "open:
+gaps in verification found after release 1.0. Rows 12 to 15 come from the
+review of the plan for release 1.1 (spare cells and metal-only changes). A finding whose proof needs a layout run beyond placement reads "open:
 routing".
 
 .. list-table::
@@ -240,6 +241,51 @@ routing".
      - ``make bench-control`` (``ctrl_drain``, ``drain_open``),
        ``make bench-wrap`` (``energy_wrap``), ``runs/bench-control.rst``
      - fixed, pass in both revisions
+
+   * - 12
+     - ECO 1 cannot meet setup metal-only on the grant path. The all-layer
+       ECO 1 routed at -49.6 ps there and needed repair of 77 nearby cells,
+       and a metal-only change can resize nothing.
+     - serious
+     - A cluster sized from the trial mapping beside the bank arbiter, and a
+       trial of the metal-only ECO 1 on the spare-bearing base before the
+       base is signed off, with margin in the base where the trial needs it.
+     - ``make metal1-partition``, three attempts in ``runs/spares.rst``
+     - open: the best metal-only attempt routed at -228.7 ps, more than the
+       150 ps that a base could hold, so ECO 1 is delivered all-layer
+   * - 13
+     - ECO 2 cannot meet setup or slew metal-only. The all-layer ECO 2
+       routed at -313 ps with 212 cells changed, and its new wires cross
+       ``u_part3`` for about 220 um.
+     - serious
+     - Spare flops beside each widened register, strong spare buffers at
+       both ends of the crossing, margin on the energy path, or ECO 2
+       planned as all-layer if the trial still misses.
+     - ``make metal2-engine``, three attempts in ``runs/spares.rst``
+     - open: the metal-only attempts ended at -1,339.5 ps or without enough
+       spares, so ECO 2 is delivered all-layer
+   * - 14
+     - The spare mix and places do not fit ECO 2: 30 flops beside six
+       registers against one or two flops in a general cluster, and a mux
+       or carry costs several spares.
+     - serious
+     - Targeted clusters sized from a trial mapping of each patch onto the
+       spare types, beside each register that a change widens.
+     - trial mapping counts by type in ``runs/spares.rst``, floorplan check
+       (spares by type and cluster)
+     - fixed in the clusters: the flops fit, but the mapped gates of ECO 2
+       outrun the clusters (row 13)
+   * - 15
+     - An all-layer ECO fails a configuration that keeps the base layers,
+       so a fallback would end open where release 1.0 passes.
+     - serious
+     - Two ECO configurations a level: ``signoff/nnp_partition_eco.toml``
+       and ``signoff/nnp_engine_eco.toml`` (all-layer), and
+       ``signoff/nnp_partition_eco_metal.toml`` and
+       ``signoff/nnp_engine_eco_metal.toml`` (metal-only, keeping the base
+       layers).
+     - the README names the configuration of each ECO layout
+     - fixed: both ECO layouts of release 1.1 take the all-layer one
 
 Mutants without a better test
 -----------------------------

@@ -246,6 +246,45 @@ in the base in both levels; the netlists, parasitics, timing views and GDS
 differ. Compare the sizes and pins that the checks of ``make views`` print
 for both revisions before you take the ECO views.
 
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells for later metal-only
+changes. They stand in clusters of about 20 cells, each with a
+``TIELOx1_ASAP7_75t_R`` tie cell, and are named
+``spare_<cluster>_<index>`` with the tie cell ``spare_<cluster>_tie`` and
+the tie net ``spare_<cluster>_low``. A general cluster holds three
+``SDFHx1_ASAP7_75t_R`` flops and 17 LVT gates: ``INVx2``, ``NAND2x1`` and
+``AO22x1`` (two each), and ``INVx4``, ``BUFx2``, ``BUFx4``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``XOR2x1`` and
+``XNOR2x1`` (one each).
+
+=========  ==========================  ========  =====================================
+Level      Clusters                    Cells     Places
+=========  ==========================  ========  =====================================
+partition  36 general, 1 targeted      938       a 6 × 6 grid over the core, and the
+                                                 arbiter cluster (181 cells) in the
+                                                 room beside the bank arbiter
+top        30 general, 9 targeted      1,027     the spine (12 clusters) and the
+                                                 corner region (18), and one beside
+                                                 each register that ECO 2 widens
+=========  ==========================  ========  =====================================
+
+No register of a partition lies more than 23.9 µm from a cluster's centre,
+and no register of the top's spine and corner region more than 24.6 µm
+(floorplan check on the placed layouts of release 1.1). The AHB-Lite bridge
+in the top's west strip has no cluster near it.
+
+Every input of a spare, the flops' CLK, SE and SI included, is tied to its
+cluster's tie net, and every output is open. The spares are on no scan
+chain and no clock net, and the gates and tie nets are marked don't-touch
+in the database. A later metal-only change may take any spare whose outputs
+are open: it cuts the inputs that it uses from the tie net, wires them and
+the outputs to the changed logic, and joins a spare flop to a clock leaf
+net of the tree and between two neighbors of a scan chain. Inputs that the
+change leaves unused stay on the tie net. It must not add, remove, resize
+or move any cell, fill and taps included, since the base layers are fixed.
+
 Every figure in this document comes from the base revision, whose two
 layouts pass the whole sign-off, power and static IR drop at the top
 included. The ECO revision's layouts pass it too; their figures are in the

@@ -14,6 +14,35 @@ in `doc/integration.rst`.
 
 ## Status
 
+**Release 1.1 is in progress.** It adds spare cells to both base layouts
+and a metal-only ECO stage, and it is not yet released. The figures of this
+section come from the runs of the 1.1 work named below, on the layouts of
+commit `22c5fa2`. Release 1.0.1 below stays the last release, and its
+commit `73f3239` still rebuilds it.
+
+| Item | State | Record |
+|---|---|---|
+| Spare cells, partition | 36 general clusters and one beside the bank arbiter, 938 cells (1.03% of placed cells), utilization 46.2% at placement, no register over 23.9 um from a cluster | floorplan check, `runs/spares.rst` |
+| Spare cells, top | 30 general clusters in the spine and the corner region and 9 beside the registers that ECO 2 widens, 1,027 cells, no spine or corner register over 24.6 um from a cluster | floorplan check |
+| Floorplan check on a layout with a hole in the grid | fails as it must (46.0 um) | `make floorplan-spare-hole` |
+| Base margin for the changes | top: 60 ps on the energy add (layout mode). Partition: none, since the grant path's loss exceeded what a base could hold | `flow/constraints/`, `runs/spares.rst` |
+| Global route overflow, 1.1 bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 2,177 tracks on 1,979 edges adjusted, 0 full | router log `GRT-9010` |
+| Metal-only ECO 1 | missed after three attempts, best -228.7 ps | `runs/spares.rst` |
+| Metal-only ECO 2 | missed after three attempts (-1,339.5 ps, or too few spares) | `runs/spares.rst` |
+| All-layer ECO 1 on the 1.1 partition | flow: routed -24.3 ps, repaired +6.6 ps, hold +8.7 ps, 91 cells added or moved | `runs/eco.rst` |
+| All-layer ECO 2 on the 1.1 top | without the margin: -29.4 ps after four repair rounds; with it: ECO2_RESULT | `runs/eco.rst` |
+| Sign-off, 1.1 partition base | SIGNOFF PASS under `--release`, 29 passed: setup +35.0 ps, hold +8.6 ps, 67.36 mW, IR drop 0.67% at the worst rail, 98,081 placed cells | `runs/signoff-1.1/nnp_partition.txt` |
+| Sign-off, 1.1 top base | TOP_VERDICT | |
+| Sign-off, ECO layouts on the 1.1 base | not run yet | |
+| Release run (`make signoff` from an empty build folder) | not run yet. Its sequence is unchanged: it now builds the base layouts with their spares and the all-layer ECO layouts on them | |
+
+The ECO revision of release 1.1 is all-layer at both levels, since the top's
+GDS holds the partition's and neither change met its targets metal-only.
+Each ECO layout will be signed off under the all-layer configuration
+(`signoff/nnp_partition_eco.toml`, `signoff/nnp_engine_eco.toml`). The
+metal-only configurations (`signoff/*_eco_metal.toml`) stand beside them for
+a later change that fits the spares.
+
 **Release 1.0.1**, with figures from its release run: `make THREADS=8
 signoff` on a clean checkout of commit `73f3239`, with an empty HOME and an
 empty build folder, in one invocation (2026-12-21 22:12 to 2026-12-22 02:57
@@ -79,8 +108,8 @@ No check is open: `signoff/pending` is empty. Known limits, in short:
 - `ctrl_drain` and `drain_open` run outside the sign-off bench, which takes
   at most twelve runs, so the sign-off's mutant and gate-level checks do not
   repeat them. `energy_wrap` starts from a forced ENERGY_RUN.
-- Spare cells are not yet in either base layout, so ECO 1 and ECO 2 are
-  all-layer changes (the next release's work).
+- In release 1.0.1 neither base layout has spare cells, so ECO 1 and ECO 2
+  are all-layer changes. Release 1.1 adds them (above).
 - The fitting network serves one atom per partition per 208-cycle pass, so
   the rate target holds from about 52 neighbors per atom and not below.
 - The sign-off's register comparison of the top passes, but 640 of its
@@ -111,7 +140,9 @@ OpenROAD, KLayout, Verilator, the tools' Python 3.11 and the system's Python 3 w
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through placement with its equivalence check, `--early` runs of both levels, the floorplan check and the model tests |
 | `make place-partition`, `make place-engine` | synthesis and placement of each level |
 | `make gds-partition`, `make gds-engine` | each level of the base revision to GDS |
-| `make eco-tree`, `make eco-partition`, `make eco-engine` | the ECO revision's sources (the committed tree with the patches in `eco/`), and ECO 1 and ECO 2 as scripted stages on the routed base layouts |
+| `make eco-tree`, `make eco1-partition`, `make eco2-engine` | the ECO revision's sources (the committed tree with the patches in `eco/`), and ECO 1 and ECO 2 as all-layer stages on the routed base layouts |
+| `make metal1-partition`, `make metal2-engine` | ECO 1 and ECO 2 as metal-only stages on the spare cells of the routed base layouts (`METAL_PARTITION` names the ECO 1 partition that the top holds) |
+| `make check-floorplan`, `make floorplan-spare-hole` | the floorplan check of both placed levels, spares included, and its run on a copy with one spare cluster taken out, which must fail |
 | `make views` | the hand-off views of both levels and revisions: GDS, LEF, Liberty and SPEF at each corner, netlist, and SDC per mode (`make views-base` for the base alone) |
 | `make signoff` | the release run: every layout of both revisions from the committed files, the whole sign-off of the four layouts one at a time under the release bars, the project's own checks and the views beside them (4 h 45 min at THREADS=8); phases and times go to `build/signoff.log` |
 | `make own-checks` | four-state reset check, the crossbar benches and the bank monitor, the control and wrap runs, the forward-budget monitor and its fault run, scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share (`own-checks-rtl`, `own-checks-layout` and `own-checks-signoff` run each group) |
