@@ -185,3 +185,59 @@ IR drop VDD / VSS               1.680% /    1.680% /     1.8%
 The first whole run of the ECO 2 top was stopped by the machine's memory
 limit during its gate-level simulation, while four flat-timing runs ran
 beside it; the run above is the second, run alone.
+
+Release 1.1: the ECOs on the spare-bearing base
+-----------------------------------------------
+
+Neither change met its targets as a metal-only change on the spare cells
+(``runs/spares.rst``), so both are delivered all-layer on the 1.1 base, by
+the same stages as in release 1.0. The all-layer stages leave the spare
+cells alone: they are kept from repair, and the sweep of dead logic never
+reaches them.
+
+ECO 1 on the 1.1 partition (``make eco1-partition``)::
+
+  eco: start slacks (setup hold) slow {26.77 20.84} fast {176.12 8.68}
+  eco: 90 cells added, 1 of them registers, 74 pins moved to new logic
+  eco: routed slacks (setup hold) slow {-24.32 20.89} fast {176.12 8.68}
+  eco: repair changed 5 of 2879 cells near the new logic
+  eco: repaired slacks (setup hold) slow {6.61 20.97} fast {176.12 8.68}
+  eco: 90 cells added, 62 removed, 0 routing violations
+  eco_cells: 91 cells added or moved, limit 250
+
+ECO 2 on the 1.1 top (``make eco2-engine``) first missed. The stage's
+repair, now in up to four rounds, converged short of the target, so the base
+carries margin on the paths that the change lengthens (layout mode only,
+``flow/constraints/nnp_engine.sdc``):
+
+============================================== ========== =========== ==========
+Top base                                       Base,      ECO 2       ECO 2
+                                               flow       routed      repaired
+============================================== ========== =========== ==========
+no margin                                      +12.7 ps   -361.9 ps   -29.4 ps
+60 ps on the energy add                        +34.9 ps   -381.6 ps   -15.7 ps
+and 40 ps on the register block's energy sum   +12.0 ps   -302.1 ps   +5.9 ps
+============================================== ========== =========== ==========
+
+The slacks are the flow's, in the layout mode, whose margins count against
+the energy paths; sign-off times the functional mode without them. With no
+margin the worst path was the widened energy add from
+``u_fit.pick_energy[4]`` into ``u_fit.energy_value[20]``. With the first
+margin it moved to the register block's sum, from ``u_regs.energy_atom[1]``
+into ``u_regs.energy_low[15]`` (-18.8 ps in the stage's report), beside
+which the change's saturation logic lands.
+
+With both margins one round of repair changed 218 of 5,584 cells near the
+new logic and brought the change to +5.9 ps, hold +9.0 ps at FF::
+
+  eco: 157 cells added, 30 of them registers, 17 pins moved to new logic
+  eco: routed slacks (setup hold) slow {-302.07 27.27} fast {208.58 9.04}
+  eco: repair changed 218 of 5584 cells near the new logic
+  eco: repaired slacks (setup hold) slow {5.88 27.52} fast {208.60 8.97}
+  eco: 157 cells added, 33 removed, 0 routing violations
+  eco_cells: 287 cells added or moved, limit 400
+
+The base with both margins reads +12.0 ps in the flow's layout mode, which
+counts the margins, against +34.9 ps with the first alone. The whole
+sign-offs of the ECO layouts on the 1.1 base were not run for the ECO 2 top
+yet; the ECO 1 partition's is in ``runs/signoff-1.1/``.

@@ -151,4 +151,11 @@ if {$mode eq "layout"} {
   # brought only to -29.4 ps on the spare-bearing base without this margin.
   set_max_delay [expr {$core_period - 60}] -from [get_cells {u_fit.pick_energy* u_fit.b3*}] \
     -to [get_cells {u_fit.energy_value*}]
+
+  # Keep 40 ps in hand on the register block's energy sum, from
+  # u_regs.energy_atom into energy_low and its carry. ECO 2's saturation
+  # logic lands beside it, and the all-layer ECO 2 left it 18.8 ps short on
+  # a base with the margin above alone.
+  set_max_delay [expr {$core_period - 40}] -from [get_cells {u_regs.energy_atom*}] \
+    -to [get_cells {u_regs.energy_low* u_regs.energy_carry*}]
 }

@@ -25,12 +25,12 @@ commit `73f3239` still rebuilds it.
 | Spare cells, partition | 36 general clusters and one beside the bank arbiter, 938 cells (1.03% of placed cells), utilization 46.2% at placement, no register over 23.9 um from a cluster | floorplan check, `runs/spares.rst` |
 | Spare cells, top | 30 general clusters in the spine and the corner region and 9 beside the registers that ECO 2 widens, 1,027 cells, no spine or corner register over 24.6 um from a cluster | floorplan check |
 | Floorplan check on a layout with a hole in the grid | fails as it must (46.0 um) | `make floorplan-spare-hole` |
-| Base margin for the changes | top: 60 ps on the energy add (layout mode). Partition: none, since the grant path's loss exceeded what a base could hold | `flow/constraints/`, `runs/spares.rst` |
-| Global route overflow, 1.1 bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 2,177 tracks on 1,979 edges adjusted, 0 full | router log `GRT-9010` |
+| Base margin for the changes | top: 60 ps on the energy add and 40 ps on the register block's energy sum (layout mode). Partition: none, since the metal-only grant path's loss exceeded what a base could hold | `flow/constraints/`, `runs/spares.rst` |
+| Global route overflow, 1.1 bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 2,350 tracks on 2,208 edges adjusted, 0 full | router log `GRT-9010` |
 | Metal-only ECO 1 | missed after three attempts, best -228.7 ps | `runs/spares.rst` |
 | Metal-only ECO 2 | missed after three attempts (-1,339.5 ps, or too few spares) | `runs/spares.rst` |
 | All-layer ECO 1 on the 1.1 partition | flow: routed -24.3 ps, repaired +6.6 ps, hold +8.7 ps, 91 cells added or moved | `runs/eco.rst` |
-| All-layer ECO 2 on the 1.1 top | without the margin: -29.4 ps after four repair rounds; with it: ECO2_RESULT | `runs/eco.rst` |
+| All-layer ECO 2 on the 1.1 top | without margin: -29.4 ps after four repair rounds. With 60 ps on the energy add and 40 ps on the register block's energy sum in the base: routed -302.1 ps, repaired +5.9 ps (flow, layout mode), hold +9.0 ps, 287 cells added or moved | `runs/eco.rst` |
 | Sign-off, 1.1 partition base | SIGNOFF PASS under `--release`, 29 passed: setup +35.0 ps, hold +8.6 ps, 67.36 mW, IR drop 0.67% at the worst rail, 98,081 placed cells | `runs/signoff-1.1/nnp_partition.txt` |
 | Sign-off, 1.1 top base | TOP_VERDICT | |
 | Sign-off, ECO layouts on the 1.1 base | not run yet | |
