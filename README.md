@@ -33,7 +33,8 @@ commit `73f3239` still rebuilds it.
 | All-layer ECO 2 on the 1.1 top | without margin: -29.4 ps after four repair rounds. With 60 ps on the energy add and 40 ps on the register block's energy sum in the base: routed -302.1 ps, repaired +5.9 ps (flow, layout mode), hold +9.0 ps, 287 cells added or moved | `runs/eco.rst` |
 | Sign-off, 1.1 partition base | SIGNOFF PASS under `--release`, 29 passed: setup +35.0 ps, hold +8.6 ps, 67.36 mW, IR drop 0.67% at the worst rail, 98,081 placed cells | `runs/signoff-1.1/nnp_partition.txt` |
 | Sign-off, 1.1 top base | TOP_VERDICT | |
-| Sign-off, ECO layouts on the 1.1 base | not run yet | |
+| Sign-off, ECO 1 partition on the 1.1 base (all-layer configuration) | SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (not under `--release`): setup +14.8 ps, hold +8.6 ps, 67.37 mW, 91 cells added or moved | `runs/signoff-1.1/nnp_partition_eco.txt` |
+| Sign-off, ECO 2 top on the 1.1 base | not run yet | |
 | Release run (`make signoff` from an empty build folder) | not run yet. Its sequence is unchanged: it now builds the base layouts with their spares and the all-layer ECO layouts on them | |
 
 The ECO revision of release 1.1 is all-layer at both levels, since the top's
