@@ -370,6 +370,10 @@ pictures: $(PB)/2_place.def $(EB)/2_place.def $(PB)/6_final.def $(EB)/6_final.de
 	PICTURE_RESOLUTION=0.4 $(call run_openroad,flow/common/picture.tcl) > $(PB)/logs/picture_route.log 2>&1
 	MACRO_LEFS="$(ENGINE_PICTURE_LEFS)" PICTURE_DEF=$(EB)/6_final.def PICTURE_PNG=$(abspath $(EB))/pictures/route.png \
 	PICTURE_RESOLUTION=0.8 $(call run_openroad,flow/common/picture.tcl) > $(EB)/logs/picture_route.log 2>&1
+	MACRO_LEFS="$(PARTITION_PICTURE_LEFS)" PICTURE_DEF=$(PB)/2_place.def PICTURE_PNG=$(abspath $(PB))/pictures/spares.png \
+	PICTURE_HIGHLIGHT='spare_*' PICTURE_RESOLUTION=0.3 $(call run_picture_gui,flow/common/picture.tcl) > $(PB)/logs/picture_spares.log 2>&1
+	MACRO_LEFS="$(ENGINE_PICTURE_LEFS)" PICTURE_DEF=$(EB)/2_place.def PICTURE_PNG=$(abspath $(EB))/pictures/spares.png \
+	PICTURE_HIGHLIGHT='spare_*' PICTURE_RESOLUTION=0.8 $(call run_picture_gui,flow/common/picture.tcl) > $(EB)/logs/picture_spares.log 2>&1
 	MACRO_LEFS="$(PARTITION_PICTURE_LEFS)" PICTURE_DEF=$(PB)/4_grt.def PICTURE_PNG=$(abspath $(PB))/pictures/congestion.png \
 	PICTURE_MARKERS=$(PB)/reports/5_grt.congestion.rpt PICTURE_RESOLUTION=0.3 \
 	$(call run_picture_gui,flow/common/picture.tcl) > $(PB)/logs/picture_congestion.log 2>&1

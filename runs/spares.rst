@@ -164,3 +164,17 @@ change's new cells stood. A margin on that path in the base, written as
 ``set_max_delay`` from the weight word and to the energy registers in the
 layout mode, made the timer end paths at internal pins and read -468 ps in
 the base flow, so it was withdrawn.
+
+Places
+------
+
+The pictures show the spare cells of the 1.1 base layouts after placement,
+highlighted (``make pictures``): the partition's 6 × 6 grid with the
+arbiter cluster mid-channel between the table banks, and the top's column
+of clusters in the spine and grid in the corner region, with the targeted
+clusters of ECO 2 beside the spine's register block and in the corner
+region.
+
+.. image:: partition-spares.png
+
+.. image:: engine-spares.png

@@ -23,6 +23,12 @@ if {[info exists ::env(PICTURE_MARKERS)]} {
   gui::select_marker_category $category
   lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 }
+# Highlight the instances whose names match a pattern, such as the spare
+# cells. Highlights too show only in a session with the GUI.
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
 if {[gui::enabled]} {
   gui::fit
 }
