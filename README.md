@@ -16,9 +16,11 @@ in `doc/integration.rst`.
 
 **Release 1.1 is in progress.** It adds spare cells to both base layouts
 and a metal-only ECO stage, and it is not yet released. The figures of this
-section come from the runs of the 1.1 work named below, on the layouts of
-commit `22c5fa2`. Release 1.0.1 below stays the last release, and its
-commit `73f3239` still rebuilds it.
+section come from the runs of the 1.1 work named below, in the working build
+folder: the partition's layouts come from the flow of commit `6bdd23b`, the
+top's from the flow of commit `b4c628f`, which added the top's margins.
+Release 1.0.1 below stays the last release, and its commit `73f3239` still
+rebuilds it.
 
 | Item | State | Record |
 |---|---|---|
@@ -32,9 +34,10 @@ commit `73f3239` still rebuilds it.
 | All-layer ECO 1 on the 1.1 partition | flow: routed -24.3 ps, repaired +6.6 ps, hold +8.7 ps, 91 cells added or moved | `runs/eco.rst` |
 | All-layer ECO 2 on the 1.1 top | without margin: -29.4 ps after four repair rounds. With 60 ps on the energy add and 40 ps on the register block's energy sum in the base: routed -302.1 ps, repaired +5.9 ps (flow, layout mode), hold +9.0 ps, 287 cells added or moved | `runs/eco.rst` |
 | Sign-off, 1.1 partition base | SIGNOFF PASS under `--release`, 29 passed: setup +35.0 ps, hold +8.6 ps, 67.36 mW, IR drop 0.67% at the worst rail, 98,081 placed cells | `runs/signoff-1.1/nnp_partition.txt` |
-| Sign-off, 1.1 top base | TOP_VERDICT | |
+| Sign-off, 1.1 top base | SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (not under `--release`): setup +22.7 ps, hold +9.4 ps, 315.89 mW, IR drop 1.68% of the top's share | `runs/signoff-1.1/nnp_engine.txt` |
 | Sign-off, ECO 1 partition on the 1.1 base (all-layer configuration) | SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (not under `--release`): setup +14.8 ps, hold +8.6 ps, 67.37 mW, 91 cells added or moved | `runs/signoff-1.1/nnp_partition_eco.txt` |
 | Sign-off, ECO 2 top on the 1.1 base | not run yet | |
+| CI (`.ci/run` on a clean clone of `4ba75ce`, empty HOME) | fails: the floorplan check of the CI's own top, placed on the partition's placement abstract, finds a register of `u_fit.g_row[2]` 25.1 um from a spare cluster, against 25. The flow's top reads 24.4 um. The corner region's grid needs a seventh row | |
 | Release run (`make signoff` from an empty build folder) | not run yet. Its sequence is unchanged: it now builds the base layouts with their spares and the all-layer ECO layouts on them | |
 
 The ECO revision of release 1.1 is all-layer at both levels, since the top's
