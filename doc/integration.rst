@@ -271,7 +271,7 @@ top        30 general, 9 targeted      1,027     the spine (12 clusters) and the
 =========  ==========================  ========  =====================================
 
 No register of a partition lies more than 23.9 µm from a cluster's centre,
-and no register of the top's spine and corner region more than 24.6 µm
+and no register of the top's spine and corner region more than 24.4 µm
 (floorplan check on the placed layouts of release 1.1). The AHB-Lite bridge
 in the top's west strip has no cluster near it.
 

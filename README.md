@@ -25,7 +25,7 @@ rebuilds it.
 | Item | State | Record |
 |---|---|---|
 | Spare cells, partition | 36 general clusters and one beside the bank arbiter, 938 cells (1.03% of placed cells), utilization 46.2% at placement, no register over 23.9 um from a cluster | floorplan check, `runs/spares.rst` |
-| Spare cells, top | 30 general clusters in the spine and the corner region and 9 beside the registers that ECO 2 widens, 1,027 cells, no spine or corner register over 24.6 um from a cluster | floorplan check |
+| Spare cells, top | 30 general clusters in the spine and the corner region and 9 beside the registers that ECO 2 widens, 1,027 cells, no spine or corner register over 24.4 um from a cluster | floorplan check |
 | Floorplan check on a layout with a hole in the grid | fails as it must (46.0 um) | `make floorplan-spare-hole` |
 | Base margin for the changes | top: 60 ps on the energy add and 40 ps on the register block's energy sum (layout mode). Partition: none, since the metal-only grant path's loss exceeded what a base could hold | `flow/constraints/`, `runs/spares.rst` |
 | Global route overflow, 1.1 bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 2,350 tracks on 2,208 edges adjusted, 0 full | router log `GRT-9010` |
