@@ -74,9 +74,10 @@ set ::spare_energy_change [list \
   row2 {^u_fit\.g_row\[2\]\.u_row\.energy_value\[} $::spare_row \
   row3 {^u_fit\.g_row\[3\]\.u_row\.energy_value\[} $::spare_row]
 
-# Cluster centres on a grid over each region {x0 y0 x1 y1} (um), one per
-# pitch in each direction. A centre that falls on a macro or a hardened
-# block moves to the nearest point just outside it.
+# Cluster centres on a grid over each region {x0 y0 x1 y1 ?pitch_x pitch_y?}
+# (um), one per pitch in each direction (the region's own pitches where it
+# gives them). A centre that falls on a macro or a hardened block moves to
+# the nearest point just outside it.
 proc spare_grid {prefix regions pitch} {
   set obstacles {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -88,9 +89,14 @@ proc spare_grid {prefix regions pitch} {
   set centres {}
   set index 0
   foreach region $regions {
-    lassign $region x0 y0 x1 y1
-    set columns [expr {max(1, int(ceil(($x1 - $x0) / $pitch)))}]
-    set rows [expr {max(1, int(ceil(($y1 - $y0) / $pitch)))}]
+    lassign $region x0 y0 x1 y1 pitch_x pitch_y
+    if {$pitch_x eq ""} {
+      set pitch_x $pitch
+      set pitch_y $pitch
+    }
+    set region [list $x0 $y0 $x1 $y1]
+    set columns [expr {max(1, int(ceil(($x1 - $x0) / $pitch_x)))}]
+    set rows [expr {max(1, int(ceil(($y1 - $y0) / $pitch_y)))}]
     for {set row 0} {$row < $rows} {incr row} {
       for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}]
