@@ -265,14 +265,14 @@ Level      Clusters                    Cells     Places
 partition  36 general, 1 targeted      938       a 6 × 6 grid over the core, and the
                                                  arbiter cluster (181 cells) in the
                                                  room beside the bank arbiter
-top        30 general, 9 targeted      1,027     the spine (12 clusters) and the
-                                                 corner region (18), and one beside
+top        33 general, 9 targeted      1,090     the spine (12 clusters) and the
+                                                 corner region (21), and one beside
                                                  each register that ECO 2 widens
 =========  ==========================  ========  =====================================
 
 No register of a partition lies more than 23.9 µm from a cluster's centre,
-and no register of the top's spine and corner region more than 24.4 µm
-(floorplan check on the placed layouts of release 1.1). The AHB-Lite bridge
+and no register of the top's spine and corner region more than 22.6 µm
+(floorplan check on the placed layouts of commit ef43cfa, the top's in CI). The AHB-Lite bridge
 in the top's west strip has no cluster near it.
 
 Every input of a spare, the flops' CLK, SE and SI included, is tied to its
@@ -285,10 +285,10 @@ net of the tree and between two neighbors of a scan chain. Inputs that the
 change leaves unused stay on the tie net. It must not add, remove, resize
 or move any cell, fill and taps included, since the base layers are fixed.
 
-Every figure in this document comes from the base revision, whose two
-layouts pass the whole sign-off, power and static IR drop at the top
-included. The ECO revision's layouts pass it too; their figures are in the
-README and ``runs/eco.rst``.
+Release 1.1 is not released: in its release run the seven-row top failed
+the sign-off's record check and its ECO 2 layout failed setup and the cell
+limit (README, ``runs/release.rst``). The other figures of this document come
+from release 1.0.1's base revision, whose layouts pass the whole sign-off.
 
 Views
 -----

@@ -1,6 +1,66 @@
 Release run
 ===========
 
+Release 1.1 attempt: commit ef43cfa
+-----------------------------------
+
+``make THREADS=8 signoff`` on a clean checkout of commit ef43cfa, with an
+empty HOME and an empty build folder under ``/var/cache``, in one
+invocation, from 2026-12-22 11:22:27 to 15:43:06 UTC. make exited 2 with
+``signoff: failed: ECO layouts nnp_engine nnp_engine_eco own-checks-eco``.
+**Release 1.1 is therefore not released**; release 1.0.1 stays the last
+release. The verdict lines and every failed item are in
+``signoff-1.1/release-ef43cfa.txt``.
+
+===================  ============================  =======  =====  ======  ========
+Layout               Verdict under ``--release``   Setup    Hold   Power   Cells
+                                                   (ps)     (ps)   (mW)    changed
+===================  ============================  =======  =====  ======  ========
+nnp_partition        SIGNOFF PASS, 28 passed       +35.0    +8.6   67.36
+nnp_engine           SIGNOFF FAIL: record          +10.2    +9.8   315.70
+nnp_partition_eco    SIGNOFF PASS, 29 passed       +14.8    +8.6   67.37   91
+nnp_engine_eco       SIGNOFF FAIL: slack, goals,   -150.5   +8.2   315.82  457
+                     record
+===================  ============================  =======  =====  ======  ========
+
+"Cells changed" counts the cells that the ECO added or moved.
+
+- ``nnp_engine`` fails only the record check: its wire length, 724,918 um,
+  lies 2.3% under the recorded 741,820 um, against a 2% band. The recorded
+  figure is that of the top with six grid rows in the corner region; this
+  commit's seven rows changed the layout, and its figures were not recorded
+  again before the run.
+- ``nnp_engine_eco`` misses setup by 150.5 ps at SS (four endpoints of the
+  widened energy add, ``u_fit.pick_energy[4]`` to ``u_fit.energy_value[18]``)
+  and adds or moves 457 cells against at most 400. The ECO 2 stage on this
+  top started at +10.7 ps, routed at -1,411.0 ps and repaired only to
+  -149.8 ps, against -302.1 and +5.9 ps on the six-row top. Its log places
+  5 of the 29 new registers beside their data logic across a block. Why the
+  seventh row moved the change's cells that far was not found in this run.
+- The ECO own checks fail flat timing in func SS for the same path. The base
+  own checks passed; ``budget-fault-latency: FAIL`` is the fault run, which
+  must fail.
+- The global route of this top reads 2,287 gcell edges over the adjusted
+  capacity by 2,514 tracks, all with free tracks (``GRT-9010``).
+
+The same commit passes CI (``.ci/run`` on a clean clone, empty HOME,
+``THREADS=4``, exit 0): the floorplan check of CI's top finds no register
+over 22.6 um from a spare cluster (33 general and 9 targeted clusters,
+1,090 cells, 1.98% of the top's placed cells).
+
+Release 1.0.1 still rebuilds
+----------------------------
+
+``make THREADS=4 signoff-inputs signoff-eco-inputs`` on a clean checkout of
+commit 73f3239, empty HOME and build folder, 2026-12-22 14:32 to 15:26 UTC,
+exited 0. Its flow figures equal those of release 1.0.1's run below: the
+partition routes at +23.3 ps and the top at +24.9 ps, the ECO 2 stage routes
+at -313.2 ps and repairs to +10.3 ps, and ECO 2 adds or moves 259 cells. The
+sign-offs were not run again on this rebuild.
+
+Release 1.0.1
+-------------
+
 Release 1.0.1 rests on one run of ``make THREADS=8 signoff`` on a clean
 checkout of commit 73f3239, with an empty HOME and an empty build folder (a
 link to a new folder under ``/var/cache``), in one invocation. It rebuilt
@@ -9,7 +69,7 @@ the four layouts under the release bars (``--release``), ran the project's
 own checks on both revisions and wrote the views of both.
 
 Phases
-------
+~~~~~~
 
 The target writes each phase's start to ``build/signoff.log``. The sign-offs
 ran one at a time, and the other work of each phase ran beside them.
@@ -31,7 +91,7 @@ the ECO partition's, which ended at 01:15:29 while the last of the base
 flat-timing runs (about 10 to 20 minutes each beside it) went on to 01:18:23.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -60,7 +120,7 @@ flow's own reports of the rebuild also match: the partition and top route at
 repairs to +10.3 ps.
 
 Own checks
-----------
+~~~~~~~~~~
 
 The target's summary counts each pass line once per revision, and every
 own check passed in both revisions. Its last line::
@@ -89,7 +149,7 @@ Check                               Base revision                               
 monitor caught the four extra ingress stages.
 
 Not run or not judged
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The run did not write the layout pictures (``make pictures`` is not part of
 ``make signoff``). Only seed 1 of the own checks' random benches ran, and

@@ -14,18 +14,23 @@ in `doc/integration.rst`.
 
 ## Status
 
-**Release 1.1 is in progress.** It adds spare cells to both base layouts
-and a metal-only ECO stage, and it is not yet released. The figures of this
-section come from the runs of the 1.1 work named below, in the working build
-folder: the partition's layouts come from the flow of commit `6bdd23b`, the
-top's from the flow of commit `b4c628f`, which added the top's margins.
-Release 1.0.1 below stays the last release, and its commit `73f3239` still
-rebuilds it.
+**Release 1.1 is not released.** It adds spare cells to both base layouts
+and a metal-only ECO stage. Its release run on commit `ef43cfa` (`make
+THREADS=8 signoff` from an empty build folder, 2026-12-22, `runs/release.rst`)
+signed off the partition base and the ECO 1 partition under `--release`, but
+the top base failed the record check (wire length 2.3% under the recorded
+figure of the six-row top, against 2%) and the ECO 2 top failed setup
+(-150.5 ps) and the cell limit (457 of at most 400). The rows below that
+name no run come from the 1.1 work in the working build folder (partition
+flow of commit `6bdd23b`, top flow of commit `b4c628f`, six grid rows in the
+corner region). Release 1.0.1 below stays the last release; a clean checkout
+of its commit `73f3239` rebuilt its layouts on 2026-12-22 to the same flow
+figures.
 
 | Item | State | Record |
 |---|---|---|
 | Spare cells, partition | 36 general clusters and one beside the bank arbiter, 938 cells (1.03% of placed cells), utilization 46.2% at placement, no register over 23.9 um from a cluster | floorplan check, `runs/spares.rst` |
-| Spare cells, top | 30 general clusters in the spine and the corner region and 9 beside the registers that ECO 2 widens, 1,027 cells, no spine or corner register over 24.4 um from a cluster | floorplan check |
+| Spare cells, top | at `ef43cfa`: 33 general clusters (spine 12, corner region 21 in seven rows) and 9 beside the registers that ECO 2 widens, 1,090 cells (1.98% of placed cells; the general grid alone 1.26%, set by the 25 um distance), no spine or corner register over 22.6 um from a cluster on CI's top | floorplan check in CI |
 | Floorplan check on a layout with a hole in the grid | fails as it must (46.0 um) | `make floorplan-spare-hole` |
 | Base margin for the changes | top: 60 ps on the energy add and 40 ps on the register block's energy sum (layout mode). Partition: none, since the metal-only grant path's loss exceeded what a base could hold | `flow/constraints/`, `runs/spares.rst` |
 | Global route overflow, 1.1 bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 2,350 tracks on 2,208 edges adjusted, 0 full | router log `GRT-9010` |
@@ -34,15 +39,15 @@ rebuilds it.
 | All-layer ECO 1 on the 1.1 partition | flow: routed -24.3 ps, repaired +6.6 ps, hold +8.7 ps, 91 cells added or moved | `runs/eco.rst` |
 | All-layer ECO 2 on the 1.1 top | without margin: -29.4 ps after four repair rounds. With 60 ps on the energy add and 40 ps on the register block's energy sum in the base: routed -302.1 ps, repaired +5.9 ps (flow, layout mode), hold +9.0 ps, 287 cells added or moved | `runs/eco.rst` |
 | Sign-off, 1.1 partition base | SIGNOFF PASS under `--release`, 29 passed: setup +35.0 ps, hold +8.6 ps, 67.36 mW, IR drop 0.67% at the worst rail, 98,081 placed cells | `runs/signoff-1.1/nnp_partition.txt` |
-| Sign-off, 1.1 top base | SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (not under `--release`): setup +22.7 ps, hold +9.4 ps, 315.89 mW, IR drop 1.68% of the top's share | `runs/signoff-1.1/nnp_engine.txt` |
-| Sign-off, ECO 1 partition on the 1.1 base (all-layer configuration) | SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (not under `--release`): setup +14.8 ps, hold +8.6 ps, 67.37 mW, 91 cells added or moved | `runs/signoff-1.1/nnp_partition_eco.txt` |
-| Sign-off, ECO 2 top on the 1.1 base | not run yet | |
-| CI (`.ci/run` on a clean clone of `4ba75ce`, empty HOME) | fails: the floorplan check of the CI's own top, placed on the partition's placement abstract, finds a register of `u_fit.g_row[2]` 25.1 um from a spare cluster, against 25. The flow's top reads 24.4 um. The corner region's grid needs a seventh row | |
-| Release run (`make signoff` from an empty build folder) | not run yet. Its sequence is unchanged: it now builds the base layouts with their spares and the all-layer ECO layouts on them | |
+| Sign-off, 1.1 top base | six-row top: SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (+22.7 ps, +9.4 ps, 315.89 mW, IR 1.68%). Seven-row top of `ef43cfa` under `--release`: SIGNOFF FAIL on the record check only (+10.2 ps, +9.8 ps, 315.70 mW); its figures need recording again | `runs/signoff-1.1/` |
+| Sign-off, ECO 1 partition on the 1.1 base (all-layer configuration) | SIGNOFF PASS under `--release` in the release run of `ef43cfa`, 29 passed: setup +14.8 ps, hold +8.6 ps, 67.37 mW, 91 cells added or moved | `runs/signoff-1.1/release-ef43cfa.txt` |
+| Sign-off, ECO 2 top on the 1.1 base (all-layer configuration) | SIGNOFF FAIL under `--release` on the seven-row top of `ef43cfa`: setup -150.5 ps at the widened energy add, 457 cells added or moved (at most 400). The ECO 2 stage routed at -1,411.0 ps and repaired to -149.8 ps there, against +5.9 ps on the six-row top; the cause is not yet found | `runs/release.rst` |
+| CI (`.ci/run` on a clean clone of `ef43cfa`, empty HOME, `THREADS=4`) | passes (exit 0) | |
+| Release run (`make signoff` from an empty build folder) | run on `ef43cfa`: partition base and ECO 1 partition SIGNOFF PASS, top base and ECO 2 top SIGNOFF FAIL (above), ECO own checks fail flat timing func SS on the ECO 2 path | `runs/release.rst` |
 
 The ECO revision of release 1.1 is all-layer at both levels, since the top's
 GDS holds the partition's and neither change met its targets metal-only.
-Each ECO layout will be signed off under the all-layer configuration
+Each ECO layout is signed off under the all-layer configuration
 (`signoff/nnp_partition_eco.toml`, `signoff/nnp_engine_eco.toml`). The
 metal-only configurations (`signoff/*_eco_metal.toml`) stand beside them for
 a later change that fits the spares.
