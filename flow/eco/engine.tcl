@@ -31,13 +31,14 @@ puts "eco: start slacks (setup hold) $start_slacks"
 # memory. A cell whose logic lies over 40 um from the room stays beside its
 # logic, and never starts over a partition: the energy add's inputs come from
 # the corner region and its register stands in the spine, so its cells start
-# at the partition's edge on the side of their drivers.
+# at the partition's edge on the side of their drivers. A cell that drives a
+# register's data input starts beside that register.
 remove_fillers
 global_route -start_incremental
 set patch [apply_patch $::env(ECO_PATCH)]
 set new_cells [dict get $patch cells]
 set room [nearest_room [dict get $patch moved]]
-place_new_cells $new_cells $room 40.0 {u_part0 u_part1 u_part2 u_part3}
+place_new_cells $new_cells $room 40.0 {u_part0 u_part1 u_part2 u_part3} 1 1
 global_connect
 
 # Clock the new registers from a leaf and stitch them into the chains

@@ -245,7 +245,16 @@ proc nearest_room {moved} {
 # path whose ends lie on two sides of the block then crosses it twice. At
 # the drivers' edge the path crosses it once, with the whole logic before
 # the crossing.
-proc place_new_cells {cells room reach {keep_off {}} {legalize 1}} {
+#
+# With at_registers set, a new cell that drives a register's data input
+# starts beside that register wherever its other logic stands, and the
+# room holds it only if the register lies within reach. At the top, the
+# registers that the energy change widens (u_fit.b3, u_fit.energy_value)
+# stand about 90 um from the room. Their enable muxes, held in the room,
+# drew the energy add's cells after them and made it run to the room and
+# back (-21 ps after repair on the seven-row top). Beside the register, the
+# mux's last wire is short, as the base's own muxes of those registers are.
+proc place_new_cells {cells room reach {keep_off {}} {legalize 1} {at_registers 0}} {
   lassign $room x_low y_low x_high y_high
   set reach [ord::microns_to_dbu $reach]
   set blocks {}
@@ -264,9 +273,26 @@ proc place_new_cells {cells room reach {keep_off {}} {legalize 1}} {
   for {set pass 0} {$pass < 20} {incr pass} {
     set inside 0
     set snapped 0
+    set at_register 0
     foreach inst $cells {
       if {[dict exists $beside [$inst getName]]} {
         continue
+      }
+      if {$at_registers} {
+        set anchor [register_load_middle $inst]
+        if {$anchor ne ""} {
+          incr at_register
+          lassign $anchor x y
+          set room_x [expr {min(max($x, $x_low), $x_high - [[$inst getMaster] getWidth])}]
+          set room_y [expr {min(max($y, $y_low), $y_high - [[$inst getMaster] getHeight])}]
+          if {abs($x - $room_x) + abs($y - $room_y) <= $reach} {
+            set x $room_x
+            set y $room_y
+            incr inside
+          }
+          $inst setLocation $x $y
+          continue
+        }
       }
       set sum_x 0
       set sum_y 0
@@ -310,6 +336,9 @@ proc place_new_cells {cells room reach {keep_off {}} {legalize 1}} {
     }
   }
   puts "eco: $inside of [llength $cells] new cells start in the room, the rest beside their logic"
+  if {$at_registers} {
+    puts "eco: $at_register new cells start beside the register whose data input they drive"
+  }
   if {[llength $blocks]} {
     puts "eco: $snapped new cells moved off [join $keep_off {, }] to their drivers' side in the last pass"
   }
@@ -485,8 +514,47 @@ proc driver_middle {inst} {
   list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
+# The middle of the registers whose data input the cell drives directly, or
+# "" without any
+proc register_load_middle {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return ""
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set load [$other getInst]
+      if {$load ne $inst && [[$other getMTerm] getName] eq "D" && [[$load getMaster] isSequential]} {
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
 # If (x, y) lies on one of the blocks, return the point just outside that
-# block's edge nearest to the cell's drivers; else ""
+# block's edge nearest to the cell's drivers; else "". A cell that drives a
+# register's data input goes to that register's side instead. Its drivers
+# may lie on both sides of the block, as where the energy register's enable
+# mux takes the enable from an inverter in the spine and the new value from
+# the corner region, and their middle then falls near the block's middle
+# line, so that the side flips from one base layout to the next. On the
+# far side from its register, every path from the register's side crosses
+# the block twice (seen on the seven-row top: -1,411 ps routed, where the
+# six-row top, whose muxes fell on the register's side, gave -302 ps). On
+# the register's side, no path through the cell crosses the block twice.
 proc off_blocks {inst x y blocks} {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
@@ -495,7 +563,10 @@ proc off_blocks {inst x y blocks} {
     if {$x + $width <= $b_x_low || $x >= $b_x_high || $y + $height <= $b_y_low || $y >= $b_y_high} {
       continue
     }
-    set toward [driver_middle $inst]
+    set toward [register_load_middle $inst]
+    if {$toward eq ""} {
+      set toward [driver_middle $inst]
+    }
     if {$toward eq ""} {
       set toward [list $x $y]
     }
