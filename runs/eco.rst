@@ -241,3 +241,57 @@ The base with both margins reads +12.0 ps in the flow's layout mode, which
 counts the margins, against +34.9 ps with the first alone. The whole
 sign-offs of the ECO layouts on the 1.1 base were not run for the ECO 2 top
 yet; the ECO 1 partition's is in ``runs/signoff-1.1/``.
+
+ECO 2 on the seven-row top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top of commit ef43cfa has seven grid rows of spares in the corner
+region in place of six. Its own layout is no worse (+11.5 ps at the flow's
+route), but the ECO 2 stage on it routed at -1,411.0 ps and repaired only
+to -149.8 ps, with 457 cells added or moved (release run of ef43cfa,
+``runs/release.rst``). Both tops were built again side by side in this
+work's build folders (ef43cfa and b411d33, the last six-row commit) and the
+new cells' places compared. Both bases split ``u_fit.energy_value`` alike:
+bits 6, 10, 12 and 14 stand in the corner region beside
+``u_fit.pick_energy``, the other twelve in the spine, across ``u_part3``.
+Two causes were read from the placed cells and the worst paths:
+
+- The enable muxes of the new bits ``energy_value[16]`` to ``[20]``
+  (``AO32x1``) take the enable from an inverter of the base in the spine
+  and the value and the register's own output from the corner region.
+  Their middle falls on ``u_part3``, and the stage sets such a cell off the
+  block on the side of its drivers, whose middle lies near the block's
+  middle line. On the six-row top the muxes fell on the corner side, beside
+  their registers; on the seven-row top they fell on the spine side, so
+  that the energy add crossed ``u_part3`` to the mux and back to the
+  register (-1,411 ps routed).
+- With that fixed alone (the side of a cell set off a block is that of the
+  register whose data input it drives), the stage routed at -529.5 ps and
+  repaired to -21.0 ps with 281 cells. The worst path then ran from the
+  carry chain in the corner region to a full adder of the widened sum in
+  the room beside the weight memory, 95 um south, and back. The enable
+  muxes of ``u_fit.b3``'s new bits stood in that room, since their middle
+  lay within the stage's 40 um reach of it, and the adder that shares an
+  inverter with them followed. On the six-row top the room held 18 spare
+  cells of the grid, which kept those cells out of it.
+
+The stage now starts a new cell that drives a register's data input beside
+that register, at the top only (``flow/eco/patch.tcl``, ``at_registers``),
+and a cell set off a partition goes to its register's side. The registers
+that ECO 2 widens stand about 90 um from the room, and the base's own muxes
+of those registers stand beside them. On the seven-row top (commit 28eb5c5,
+in the working build folder)::
+
+  eco: 0 of 157 new cells start in the room, the rest beside their logic
+  eco: 47 new cells start beside the register whose data input they drive
+  eco: routed slacks (setup hold) slow {-552.45 27.66} fast {209.99 8.84}
+  eco: repair changed 242 of 6687 cells near the new logic
+  eco: repaired slacks (setup hold) slow {1.71 27.65} fast {210.03 8.84}
+  eco: worst slack at the new cells (setup hold) 4.906097 8.840424
+  eco: 157 cells added, 34 removed, 0 routing violations
+  eco_cells: 262 cells added or moved, limit 400
+
+The partition's ECO 1 stage does not use the rule and gave the same figures
+as before (+6.6 ps, 91 cells). The metal-only stage shares the rule for
+cells set off a partition; its three attempts in ``runs/spares.rst`` ran
+before the change and were not run again.

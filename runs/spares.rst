@@ -169,9 +169,10 @@ Places
 ------
 
 The pictures show the spare cells of the 1.1 base layouts after placement,
-highlighted (``make pictures``): the partition's 6 × 6 grid with the
+highlighted (``make pictures``; the top's drawn again from the seven-row top
+of commit 28eb5c5, whose base layout equals that of ef43cfa): the partition's 6 × 6 grid with the
 arbiter cluster mid-channel between the table banks, and the top's column
-of clusters in the spine and grid in the corner region, with the targeted
+of clusters in the spine and a grid of seven rows in the corner region, with the targeted
 clusters of ECO 2 beside the spine's register block and in the corner
 region.
 

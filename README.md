@@ -20,29 +20,32 @@ THREADS=8 signoff` from an empty build folder, 2026-12-22, `runs/release.rst`)
 signed off the partition base and the ECO 1 partition under `--release`, but
 the top base failed the record check (wire length 2.3% under the recorded
 figure of the six-row top, against 2%) and the ECO 2 top failed setup
-(-150.5 ps) and the cell limit (457 of at most 400). The rows below that
-name no run come from the 1.1 work in the working build folder (partition
-flow of commit `6bdd23b`, top flow of commit `b4c628f`, six grid rows in the
-corner region). Release 1.0.1 below stays the last release; a clean checkout
-of its commit `73f3239` rebuilt its layouts on 2026-12-22 to the same flow
-figures.
+(-150.5 ps) and the cell limit (457 of at most 400). Commit `28eb5c5` mends
+the ECO 2 stage, whose new enable muxes stood across `u_part3` and in the
+room 90 um from their registers on the seven-row top: in the working build
+folder it now repairs to +1.7 ps with 262 cells added or moved
+(`runs/eco.rst`). The top's and the ECO 2 top's figures still need recording
+in whole runs, and release 1.1 its release run. The rows below that name no
+run come from the 1.1 work in the working build folder. Release 1.0.1 below
+stays the last release; a clean checkout of its commit `73f3239` rebuilt its
+layouts on 2026-12-22 to the same flow figures.
 
 | Item | State | Record |
 |---|---|---|
 | Spare cells, partition | 36 general clusters and one beside the bank arbiter, 938 cells (1.03% of placed cells), utilization 46.2% at placement, no register over 23.9 um from a cluster | floorplan check, `runs/spares.rst` |
-| Spare cells, top | at `ef43cfa`: 33 general clusters (spine 12, corner region 21 in seven rows) and 9 beside the registers that ECO 2 widens, 1,090 cells (1.98% of placed cells; the general grid alone 1.26%, set by the 25 um distance), no spine or corner register over 22.6 um from a cluster on CI's top | floorplan check in CI |
+| Spare cells, top | at `ef43cfa` and `28eb5c5`: 33 general clusters (spine 12, corner region 21 in seven rows) and 9 beside the registers that ECO 2 widens, 1,090 cells (1.98% of placed cells; the general grid alone 1.26%, set by the 25 um distance), no spine or corner register over 22.6 um from a cluster on CI's top | floorplan check in CI |
 | Floorplan check on a layout with a hole in the grid | fails as it must (46.0 um) | `make floorplan-spare-hole` |
 | Base margin for the changes | top: 60 ps on the energy add and 40 ps on the register block's energy sum (layout mode). Partition: none, since the metal-only grant path's loss exceeded what a base could hold | `flow/constraints/`, `runs/spares.rst` |
 | Global route overflow, 1.1 bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 2,350 tracks on 2,208 edges adjusted, 0 full | router log `GRT-9010` |
 | Metal-only ECO 1 | missed after three attempts, best -228.7 ps | `runs/spares.rst` |
 | Metal-only ECO 2 | missed after three attempts (-1,339.5 ps, or too few spares) | `runs/spares.rst` |
 | All-layer ECO 1 on the 1.1 partition | flow: routed -24.3 ps, repaired +6.6 ps, hold +8.7 ps, 91 cells added or moved | `runs/eco.rst` |
-| All-layer ECO 2 on the 1.1 top | without margin: -29.4 ps after four repair rounds. With 60 ps on the energy add and 40 ps on the register block's energy sum in the base: routed -302.1 ps, repaired +5.9 ps (flow, layout mode), hold +9.0 ps, 287 cells added or moved | `runs/eco.rst` |
+| All-layer ECO 2 on the 1.1 top | on the six-row top, with 60 ps on the energy add and 40 ps on the register block's energy sum in the base: routed -302.1 ps, repaired +5.9 ps (flow, layout mode), 287 cells. On the seven-row top: the stage of `ef43cfa` routed -1,411.0 ps and repaired to -149.8 ps (457 cells); that of `28eb5c5` routes -552.5 ps and repairs to +1.7 ps, hold +8.8 ps, 262 cells added or moved | `runs/eco.rst` |
 | Sign-off, 1.1 partition base | SIGNOFF PASS under `--release`, 29 passed: setup +35.0 ps, hold +8.6 ps, 67.36 mW, IR drop 0.67% at the worst rail, 98,081 placed cells | `runs/signoff-1.1/nnp_partition.txt` |
 | Sign-off, 1.1 top base | six-row top: SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (+22.7 ps, +9.4 ps, 315.89 mW, IR 1.68%). Seven-row top of `ef43cfa` under `--release`: SIGNOFF FAIL on the record check only (+10.2 ps, +9.8 ps, 315.70 mW); its figures need recording again | `runs/signoff-1.1/` |
 | Sign-off, ECO 1 partition on the 1.1 base (all-layer configuration) | SIGNOFF PASS under `--release` in the release run of `ef43cfa`, 29 passed: setup +14.8 ps, hold +8.6 ps, 67.37 mW, 91 cells added or moved | `runs/signoff-1.1/release-ef43cfa.txt` |
-| Sign-off, ECO 2 top on the 1.1 base (all-layer configuration) | SIGNOFF FAIL under `--release` on the seven-row top of `ef43cfa`: setup -150.5 ps at the widened energy add, 457 cells added or moved (at most 400). The ECO 2 stage routed at -1,411.0 ps and repaired to -149.8 ps there, against +5.9 ps on the six-row top; the cause is not yet found | `runs/release.rst` |
-| CI (`.ci/run` on a clean clone of `ef43cfa`, empty HOME, `THREADS=4`) | passes (exit 0) | |
+| Sign-off, ECO 2 top on the 1.1 base (all-layer configuration) | SIGNOFF FAIL under `--release` on the seven-row top of `ef43cfa`: setup -150.5 ps at the widened energy add, 457 cells added or moved (at most 400). The cause was found and the stage mended in `28eb5c5` (row above); that layout's whole sign-off is not run yet | `runs/release.rst`, `runs/eco.rst` |
+| CI (`.ci/run` on a clean clone of `28eb5c5`, empty home folder, `THREADS=4`) | passes (exit 0); the top's floorplan check finds no register over 22.6 um from a cluster | |
 | Release run (`make signoff` from an empty build folder) | run on `ef43cfa`: partition base and ECO 1 partition SIGNOFF PASS, top base and ECO 2 top SIGNOFF FAIL (above), ECO own checks fail flat timing func SS on the ECO 2 path | `runs/release.rst` |
 
 The ECO revision of release 1.1 is all-layer at both levels, since the top's
@@ -130,7 +133,8 @@ No check is open: `signoff/pending` is empty. Known limits, in short:
   saturation needs the whole raw energy, which the base revision cut to
   16 bits in the fitting network's rows. Most of its new cells stand beside
   the fitting network's logic rather than in the room reserved for them,
-  which lies 367 um away (`runs/eco.rst`).
+  which lies 367 um away; on the 1.1 top every new cell that drives a
+  register's data input starts beside that register (`runs/eco.rst`).
 
 The flow is the project's own Tcl steps with OpenROAD commands, run by the
 router named in `tools/README.rst`, rather than OpenROAD-flow-scripts' make
