@@ -1,6 +1,43 @@
 Release run
 ===========
 
+Release 1.1: after the run on ef43cfa
+-------------------------------------
+
+Work after the release run below, in the working build folder (a link to a
+folder under ``/var/cache``), from 2026-12-22 18:04 UTC:
+
+- Both tops were built again, ef43cfa's (seven grid rows in the corner
+  region) and b411d33's (six rows), with ``make signoff-inputs`` and the
+  ECO stages, to compare where the ECO 2 stage put its new cells. The
+  builds repeated the release run's flow figures (top +11.5 ps at route,
+  ECO 2 routed -1,411.0 and repaired -149.8 ps, 457 cells). The causes and
+  the stage's fix (commit 28eb5c5) are in ``eco.rst``, "ECO 2 on the
+  seven-row top". With it the stage repairs to +1.7 ps (flow, SS), hold
+  +8.8 ps, with 262 cells added or moved; ECO 1 gave the same figures as
+  before.
+- CI passes at 28eb5c5 (``.ci/run`` on a clean clone, empty home folder,
+  ``THREADS=4``, exit 0; no register over 22.6 um from a cluster).
+- Whole sign-offs, one at a time, of the layouts of 28eb5c5 (the base
+  layouts equal ef43cfa's):
+
+  ==================  =========================================  =======  =====  ======
+  Layout              Verdict                                    Setup    Hold   Power
+                                                                 (ps)     (ps)   (mW)
+  ==================  =========================================  =======  =====  ======
+  nnp_partition       SIGNOFF PASS under ``--release``,          +35.0    +8.6   67.36
+                      29 passed
+  nnp_engine          SIGNOFF PASS with ``--record``, 29         +10.2    +9.8   315.70
+                      passed; its figures are now the record
+  ==================  =========================================  =======  =====  ======
+
+  A first ``--record`` run of nnp_engine, started before the partition had
+  a run of its own in the build folder, failed the levels check ("no run of
+  its own has judged this GDS") and wrote a power of 46.25 mW, the top's
+  own cells without the partitions. Its figures were discarded and the run
+  repeated after the partition's. ``signoff-1.1/nnp_engine.txt`` holds the
+  passing run.
+
 Release 1.1 attempt: commit ef43cfa
 -----------------------------------
 

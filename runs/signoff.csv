@@ -6,19 +6,19 @@ nnp_engine,bench_single_record_cycles,300
 nnp_engine,bench_small_atoms_neighbors_per_kcycle,970.3
 nnp_engine,bench_workload_end_ns,85296.3
 nnp_engine,bench_workload_start_ns,52202.4
-nnp_engine,cell_area_um2,9949.42
+nnp_engine,cell_area_um2,9896.74
 nnp_engine,core_area_um2,219283
 nnp_engine,die_area_um2,223389
 nnp_engine,excepted_endpoints,373
 nnp_engine,exceptions,11
-nnp_engine,hold_slack_ns,0.009388
+nnp_engine,hold_slack_ns,0.009779
 nnp_engine,max_delays_ns,0.937
 nnp_engine,period_ns,0.937
-nnp_engine,power_mw,315.888
-nnp_engine,setup_slack_ns,0.022682
+nnp_engine,power_mw,315.699
+nnp_engine,setup_slack_ns,0.010174
 nnp_engine,synth_cells,46319
 nnp_engine,timed_endpoints,50849
-nnp_engine,wire_length_um,741816
+nnp_engine,wire_length_um,724918
 nnp_engine_eco,bench_cycles,91146
 nnp_engine_eco,bench_frame_neighbors_per_kcycle,929
 nnp_engine_eco,bench_neighbors_per_kcycle,970.6

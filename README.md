@@ -24,8 +24,9 @@ figure of the six-row top, against 2%) and the ECO 2 top failed setup
 the ECO 2 stage, whose new enable muxes stood across `u_part3` and in the
 room 90 um from their registers on the seven-row top: in the working build
 folder it now repairs to +1.7 ps with 262 cells added or moved
-(`runs/eco.rst`). The top's and the ECO 2 top's figures still need recording
-in whole runs, and release 1.1 its release run. The rows below that name no
+(`runs/eco.rst`). The seven-row top's figures are recorded from a whole run that
+passed; the ECO 2 top's still need recording, and release 1.1 its release
+run. The rows below that name no
 run come from the 1.1 work in the working build folder. Release 1.0.1 below
 stays the last release; a clean checkout of its commit `73f3239` rebuilt its
 layouts on 2026-12-22 to the same flow figures.
@@ -42,7 +43,7 @@ layouts on 2026-12-22 to the same flow figures.
 | All-layer ECO 1 on the 1.1 partition | flow: routed -24.3 ps, repaired +6.6 ps, hold +8.7 ps, 91 cells added or moved | `runs/eco.rst` |
 | All-layer ECO 2 on the 1.1 top | on the six-row top, with 60 ps on the energy add and 40 ps on the register block's energy sum in the base: routed -302.1 ps, repaired +5.9 ps (flow, layout mode), 287 cells. On the seven-row top: the stage of `ef43cfa` routed -1,411.0 ps and repaired to -149.8 ps (457 cells); that of `28eb5c5` routes -552.5 ps and repairs to +1.7 ps, hold +8.8 ps, 262 cells added or moved | `runs/eco.rst` |
 | Sign-off, 1.1 partition base | SIGNOFF PASS under `--release`, 29 passed: setup +35.0 ps, hold +8.6 ps, 67.36 mW, IR drop 0.67% at the worst rail, 98,081 placed cells | `runs/signoff-1.1/nnp_partition.txt` |
-| Sign-off, 1.1 top base | six-row top: SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (+22.7 ps, +9.4 ps, 315.89 mW, IR 1.68%). Seven-row top of `ef43cfa` under `--release`: SIGNOFF FAIL on the record check only (+10.2 ps, +9.8 ps, 315.70 mW); its figures need recording again | `runs/signoff-1.1/` |
+| Sign-off, 1.1 top base | seven-row top (base layout of `ef43cfa` and `28eb5c5`): SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (+10.2 ps, +9.8 ps, 315.70 mW), after the partition's whole run under `--release` (SIGNOFF PASS, 29 passed). In the release run of `ef43cfa` it had failed the record check only, against the six-row top's figures | `runs/signoff-1.1/nnp_engine.txt`, `runs/release.rst` |
 | Sign-off, ECO 1 partition on the 1.1 base (all-layer configuration) | SIGNOFF PASS under `--release` in the release run of `ef43cfa`, 29 passed: setup +14.8 ps, hold +8.6 ps, 67.37 mW, 91 cells added or moved | `runs/signoff-1.1/release-ef43cfa.txt` |
 | Sign-off, ECO 2 top on the 1.1 base (all-layer configuration) | SIGNOFF FAIL under `--release` on the seven-row top of `ef43cfa`: setup -150.5 ps at the widened energy add, 457 cells added or moved (at most 400). The cause was found and the stage mended in `28eb5c5` (row above); that layout's whole sign-off is not run yet | `runs/release.rst`, `runs/eco.rst` |
 | CI (`.ci/run` on a clean clone of `28eb5c5`, empty home folder, `THREADS=4`) | passes (exit 0); the top's floorplan check finds no register over 22.6 um from a cluster | |
