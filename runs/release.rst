@@ -29,7 +29,16 @@ folder under ``/var/cache``), from 2026-12-22 18:04 UTC:
                       29 passed
   nnp_engine          SIGNOFF PASS with ``--record``, 29         +10.2    +9.8   315.70
                       passed; its figures are now the record
+  nnp_partition_eco   SIGNOFF PASS under ``--release``,          +14.8    +8.6   67.37
+                      30 passed (91 cells added or moved)
+  nnp_engine_eco      SIGNOFF PASS with ``--record``, 30 passed  +10.3    +8.6   315.80
+                      (262 cells added or moved); its figures
+                      are now the record
   ==================  =========================================  =======  =====  ======
+
+  The ECO own checks (flat timing across the ECO levels among them) were
+  not run on these sign-offs; the release run runs them. Release 1.1 still
+  needs its release run (``make THREADS=8 signoff`` on a clean checkout).
 
   A first ``--record`` run of nnp_engine, started before the partition had
   a run of its own in the build folder, failed the levels check ("no run of

@@ -26,20 +26,20 @@ nnp_engine_eco,bench_single_record_cycles,300
 nnp_engine_eco,bench_small_atoms_neighbors_per_kcycle,973.5
 nnp_engine_eco,bench_workload_end_ns,85251.3
 nnp_engine_eco,bench_workload_start_ns,52202.4
-nnp_engine_eco,cell_area_um2,9515.81
+nnp_engine_eco,cell_area_um2,9923.38
 nnp_engine_eco,core_area_um2,219283
 nnp_engine_eco,die_area_um2,223389
-nnp_engine_eco,eco_cells,259
+nnp_engine_eco,eco_cells,262
 nnp_engine_eco,excepted_endpoints,373
 nnp_engine_eco,exceptions,11
-nnp_engine_eco,hold_slack_ns,0.00824
+nnp_engine_eco,hold_slack_ns,0.00855
 nnp_engine_eco,max_delays_ns,0.937
 nnp_engine_eco,period_ns,0.937
-nnp_engine_eco,power_mw,315.119
-nnp_engine_eco,setup_slack_ns,0.020487
-nnp_engine_eco,synth_cells,47112
+nnp_engine_eco,power_mw,315.798
+nnp_engine_eco,setup_slack_ns,0.010289
+nnp_engine_eco,synth_cells,46952
 nnp_engine_eco,timed_endpoints,50969
-nnp_engine_eco,wire_length_um,727108
+nnp_engine_eco,wire_length_um,732281
 nnp_partition,bench_cycles,91194
 nnp_partition,bench_frame_neighbors_per_kcycle,927.7
 nnp_partition,bench_neighbors_per_kcycle,968.6

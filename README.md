@@ -24,9 +24,9 @@ figure of the six-row top, against 2%) and the ECO 2 top failed setup
 the ECO 2 stage, whose new enable muxes stood across `u_part3` and in the
 room 90 um from their registers on the seven-row top: in the working build
 folder it now repairs to +1.7 ps with 262 cells added or moved
-(`runs/eco.rst`). The seven-row top's figures are recorded from a whole run that
-passed; the ECO 2 top's still need recording, and release 1.1 its release
-run. The rows below that name no
+(`runs/eco.rst`). Both tops' figures are now recorded from whole runs that passed
+(`28eb5c5`); release 1.1 still needs its release run, and the ECO own
+checks were not run on these sign-offs. The rows below that name no
 run come from the 1.1 work in the working build folder. Release 1.0.1 below
 stays the last release; a clean checkout of its commit `73f3239` rebuilt its
 layouts on 2026-12-22 to the same flow figures.
@@ -45,7 +45,7 @@ layouts on 2026-12-22 to the same flow figures.
 | Sign-off, 1.1 partition base | SIGNOFF PASS under `--release`, 29 passed: setup +35.0 ps, hold +8.6 ps, 67.36 mW, IR drop 0.67% at the worst rail, 98,081 placed cells | `runs/signoff-1.1/nnp_partition.txt` |
 | Sign-off, 1.1 top base | seven-row top (base layout of `ef43cfa` and `28eb5c5`): SIGNOFF PASS, 29 passed, in a whole run that recorded its figures (+10.2 ps, +9.8 ps, 315.70 mW), after the partition's whole run under `--release` (SIGNOFF PASS, 29 passed). In the release run of `ef43cfa` it had failed the record check only, against the six-row top's figures | `runs/signoff-1.1/nnp_engine.txt`, `runs/release.rst` |
 | Sign-off, ECO 1 partition on the 1.1 base (all-layer configuration) | SIGNOFF PASS under `--release` in the release run of `ef43cfa`, 29 passed: setup +14.8 ps, hold +8.6 ps, 67.37 mW, 91 cells added or moved | `runs/signoff-1.1/release-ef43cfa.txt` |
-| Sign-off, ECO 2 top on the 1.1 base (all-layer configuration) | SIGNOFF FAIL under `--release` on the seven-row top of `ef43cfa`: setup -150.5 ps at the widened energy add, 457 cells added or moved (at most 400). The cause was found and the stage mended in `28eb5c5` (row above); that layout's whole sign-off is not run yet | `runs/release.rst`, `runs/eco.rst` |
+| Sign-off, ECO 2 top on the 1.1 base (all-layer configuration) | ECO 2 stage of `28eb5c5`: SIGNOFF PASS, 30 passed, in a whole run that recorded its figures (setup +10.3 ps, hold +8.6 ps, 315.80 mW, 262 cells added or moved), after the ECO 1 partition's whole run under `--release` (SIGNOFF PASS, 30 passed). The stage of `ef43cfa` had failed under `--release` (-150.5 ps, 457 cells) | `runs/signoff-1.1/nnp_engine_eco.txt`, `runs/release.rst` |
 | CI (`.ci/run` on a clean clone of `28eb5c5`, empty home folder, `THREADS=4`) | passes (exit 0); the top's floorplan check finds no register over 22.6 um from a cluster | |
 | Release run (`make signoff` from an empty build folder) | run on `ef43cfa`: partition base and ECO 1 partition SIGNOFF PASS, top base and ECO 2 top SIGNOFF FAIL (above), ECO own checks fail flat timing func SS on the ECO 2 path | `runs/release.rst` |
 
