@@ -636,6 +636,20 @@ def case_control(rnd):
     return nm.RC2_DEFAULT, frames
 
 
+# A one-record atom accepted around the drain bit. Frame 0 holds three one-record atoms, frame 1 the extra atom
+# alone and frame 2 both, so that the bench takes each drain's expectation from the frame that the extra atom
+# falls into. The eight atom indices differ, so that a force added to the wrong entry shows.
+DRAIN_EDGE_ATOMS = 4
+
+
+def case_drain_edge(rnd):
+    indices = rnd.sample(range(512), 2 * DRAIN_EDGE_ATOMS)
+    atoms = [atom_records(i, [(j, random_vector(rnd, RC / 16, RC / 4, inside(nm.RC2_DEFAULT)))])
+             for i, j in zip(indices[:DRAIN_EDGE_ATOMS], indices[DRAIN_EDGE_ATOMS:])]
+    three = [word for atom in atoms[:-1] for word in atom]
+    return nm.RC2_DEFAULT, [three, atoms[-1], three + atoms[-1]]
+
+
 # ENERGY_RUN wrap. Each frame starts from a preset E_run, half its energy short of the point that it crosses:
 # 2^31 upward and -2^31 downward, where the signed sum wraps, and 2^32, where the carry leaves bit 31. Frames 1
 # and 2 saturate atoms in the ECO 2 revision. Their e_raw stays where the 16-bit wrap of the base revision
@@ -714,6 +728,7 @@ CASES = {
     "energy": (case_energy, 110),
     "control": (case_control, 121),
     "energy_wrap": (case_energy_wrap, 122),
+    "drain_edge": (case_drain_edge, 123),
 }
 
 
