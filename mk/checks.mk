@@ -97,10 +97,11 @@ bench-wrap:
 	$(pinned) $(PYTHON) scripts/run_sim.py energy-wrap --pass-line "BENCH PASS" --timeout 600 --logs $(CB)/wrap \
 	  --simulator "$(call check_sim,nnp_engine_wrap_tb,$(wrap_bench_files) +test=energy_wrap +cases=$(BENCH_ROOT)/tests/cases)"
 
-# CTRL writes during a drain, and a drain written with the engine disabled
-# while an atom is open. They use only the ports, but the sign-off bench
+# CTRL writes during a drain, a drain written with the engine disabled while
+# an atom is open, and a one-record atom accepted at each edge around the one
+# that sets the drain bit. They use only the ports, but the sign-off bench
 # takes at most twelve runs, so they run here.
-CONTROL_RUNS ?= ctrl_drain drain_open
+CONTROL_RUNS ?= ctrl_drain drain_open drain_edge
 control_bench_files = $(filter-out %/nnp_engine_bank_tb.sv,$(bank_bench_files))
 
 .PHONY: bench-control

@@ -2052,6 +2052,162 @@ module nnp_engine_tb;
     check_quiet_state();
   endtask
 
+  // A one-record atom accepted at each edge from two before the one that sets
+  // CTRL.drain to two after it. Each trial sends frame 0 of the case (three
+  // one-record atoms), lets the engine idle, and offers the atom of frame 1
+  // while the drain write goes through the bridge. With an idle engine and
+  // every atom closed, nbr_ready is first sampled low at the third edge after
+  // the one that sets the bit, wherever the record falls in that window, so
+  // the bench finds the bit's edge at the port. The write's delay through the
+  // bridge moves by a cycle with the phase of the two clocks, so each trial
+  // is classified by the offset it measured.
+  localparam int EDGE_READY_LOW = 3;
+  localparam int EDGE_IDLE_CYCLES = 300;
+  localparam int EDGE_FIRST_OFFSET = -2;
+  localparam int EDGE_LAST_OFFSET = 2;
+  localparam int EDGE_OLD_FRAME_LAST = 1;
+  localparam int EDGE_TRIAL_LIMIT = 24;
+  localparam int EDGE_FIRST_LEAD = 4;
+  localparam int EDGE_EMPTY_SLOT = 3;
+  localparam int EDGE_READY_WAIT = 64;
+
+  function automatic string edge_name(input int offset);
+    return $sformatf("B%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  task automatic drain_edge_trial(input int trial, input int lead, input int frame_number,
+                                  output int offset, output int accept_delay, output int bit_delay);
+    int  extra;
+    int  address_cycle;
+    int  bit_cycle;
+    int  low_cycle;
+    bit  old_frame;
+
+    step = $sformatf("drain edge trial %0d", trial);
+    send_records(frame_first_record[0], frame_first_record[0] + frame_record_count[0] - 1);
+    wait_idle("after the three atoms");
+
+    // Idle one cycle longer in each trial, so that the write meets the core
+    // clock at a new phase
+    wait_core(EDGE_IDLE_CYCLES + trial);
+
+    // write the drain and offer the atom lead cycles after its address phase
+    extra = frame_first_record[1];
+    drain_expected = 1'b1;
+    force_log.delete();
+    force_log_cycle.delete();
+    fork
+      begin
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_DRAIN);
+        drain_accepted_at_write = accepted_total;
+      end
+      begin
+        int count;
+        count = ahb_address_count;
+        while (ahb_address_count == count)
+          @(posedge core_clk);
+        address_cycle = ahb_first_address_cycle;
+        fork
+          begin
+            repeat (lead) @(posedge core_clk);
+            send_records(extra, extra);
+          end
+          begin
+            for (int waited = 0; ; waited++) begin
+              @(posedge core_clk);
+              if (nbr_ready !== 1'b1)
+                break;
+              if (waited > EDGE_READY_WAIT)
+                fatal($sformatf("nbr_ready still high %0d cycles after the drain write's address phase", waited));
+            end
+            low_cycle = core_cycle;
+          end
+        join
+      end
+    join
+    bit_cycle = low_cycle - EDGE_READY_LOW;
+    offset = send_first_cycle - bit_cycle;
+    accept_delay = send_first_cycle - address_cycle;
+    bit_delay = bit_cycle - address_cycle;
+    old_frame = offset <= EDGE_OLD_FRAME_LAST;
+    note($sformatf("trial %0d: drain bit %0d cycles after the write's address phase, atom accepted %0d cycles after it, at %s, expected in drain %0d",
+                   trial, bit_delay, accept_delay, edge_name(offset), old_frame ? frame_number : frame_number + 1));
+
+    finish_drain(old_frame ? 2 : 0, frame_number, !old_frame);
+    start_drain(1'b1);
+    finish_drain(old_frame ? EDGE_EMPTY_SLOT : 1, frame_number + 1, 1'b0);
+    check_quiet_state();
+  endtask
+
+  // Aim each trial at the first offset not yet reached
+  task automatic test_drain_edge();
+    int reached[EDGE_LAST_OFFSET - EDGE_FIRST_OFFSET + 1];
+    int lead;
+    int target;
+    int offset;
+    int accept_delay;
+    int bit_delay;
+    int offer_delay;
+    int shortest_bit_delay;
+    int longest_bit_delay;
+    int trials;
+    bit done;
+    string summary;
+    if (case_frames != 3 || case_atoms[0] != 3 || frame_record_count[0] != 3 || frame_record_count[1] != 1
+        || case_atoms[2] != 4)
+      fatal($sformatf("case %s is not three one-record atoms, one more, and all four", case_name));
+    scale_frame(0, 0, EDGE_EMPTY_SLOT);
+    foreach (reached[k])
+      reached[k] = 0;
+
+    lead = EDGE_FIRST_LEAD;
+    offer_delay = EDGE_FIRST_LEAD + EDGE_LAST_OFFSET;
+    done = 1'b0;
+    for (trials = 0; trials < EDGE_TRIAL_LIMIT && !done; trials++) begin
+      drain_edge_trial(trials, lead, 2 * trials, offset, accept_delay, bit_delay);
+      if (offset >= EDGE_FIRST_OFFSET && offset <= EDGE_LAST_OFFSET)
+        reached[offset - EDGE_FIRST_OFFSET]++;
+      else
+        note($sformatf("trial %0d: %s lies outside the window", trials, edge_name(offset)));
+
+      // aim the next trial
+      done = 1'b1;
+      target = EDGE_FIRST_OFFSET;
+      foreach (reached[k])
+        if (reached[k] == 0 && done) begin
+          done = 1'b0;
+          target = EDGE_FIRST_OFFSET + k;
+        end
+      // A record offered while nbr_ready is low waits a cycle, so the
+      // shortest delay seen is that of the driver alone. The bit's delay
+      // takes one of two values, so the ends of the window are aimed with
+      // the value that keeps the trial inside it, and the middle with the
+      // last value.
+      if (accept_delay - lead < offer_delay)
+        offer_delay = accept_delay - lead;
+      if (trials == 0 || bit_delay < shortest_bit_delay)
+        shortest_bit_delay = bit_delay;
+      if (trials == 0 || bit_delay > longest_bit_delay)
+        longest_bit_delay = bit_delay;
+      if (target == EDGE_FIRST_OFFSET)
+        lead = target + longest_bit_delay - offer_delay;
+      else if (target == EDGE_LAST_OFFSET)
+        lead = target + shortest_bit_delay - offer_delay;
+      else
+        lead = target + bit_delay - offer_delay;
+      if (lead < 0)
+        lead = 0;
+    end
+
+    summary = "";
+    foreach (reached[k])
+      summary = {summary, $sformatf(" %s %0d", edge_name(EDGE_FIRST_OFFSET + k), reached[k])};
+    note($sformatf("drain edge: %0d trials, by offset%s", trials, summary));
+    if (!done)
+      fatal($sformatf("drain edge: not every offset from %s to %s reached in %0d trials", edge_name(EDGE_FIRST_OFFSET),
+                      edge_name(EDGE_LAST_OFFSET), EDGE_TRIAL_LIMIT));
+  endtask
+
   // ENERGY_RUN preset. A wrapper bench that reaches the register serves the
   // request. The engine must be idle with ENERGY_RUN at 0, so that no atom
   // energy is on its way to the sum.
@@ -2152,6 +2308,7 @@ module nnp_engine_tb;
       "latency":     case_name = "single";
       "ctrl_drain":  case_name = "control";
       "drain_open":  case_name = "control";
+      "drain_edge":  case_name = "drain_edge";
       "energy_wrap": case_name = "energy_wrap";
       default:       fatal($sformatf("unknown test '%s'", test_name));
     endcase
@@ -2175,6 +2332,7 @@ module nnp_engine_tb;
       "edge":        test_edge_and_energy();
       "ctrl_drain":  test_ctrl_drain();
       "drain_open":  test_drain_open();
+      "drain_edge":  test_drain_edge();
       "energy_wrap": test_energy_wrap();
       default: begin
         if (test_name == "cutoff" && case_rc2 == 24'hFFFFFF)
