@@ -62,6 +62,7 @@ module nnp_engine (
   logic       enable;
   logic       drain;
   logic       drain_seen;
+  logic       enable_seen;
   logic       drain_start;
   logic       drain_done;
   logic       draining;
@@ -530,11 +531,14 @@ module nnp_engine (
   // Settle engine idle
   // Units report idle through registers of different depth, so an item in
   // transit between two of them can leave every flag high for a cycle or two.
-  // Idle counts only after IDLE_SETTLE quiet cycles, and a new drain request
-  // restarts the count so that records accepted just before it are seen.
+  // Idle counts only after IDLE_SETTLE quiet cycles. The dispatcher shows a
+  // record as busy two edges after it is accepted, and it still accepts one
+  // in the cycle after the drain bit is set or CTRL.enable clears. So each of
+  // those two changes restarts the count, and engine_idle is low from the
+  // next edge until every record accepted up to then shows in the count.
   assign all_idle = dispatch_idle && (&part_idle) && fit_idle && accum_idle
                     && !(|fit_desc_valid) && !(|to_grad_valid) && !(|accum_pair_valid)
-                    && !clearing && !draining && !(drain && !drain_seen);
+                    && !clearing && !draining && !(drain && !drain_seen) && !(enable_seen && !enable);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_top_n) begin
@@ -552,14 +556,19 @@ module nnp_engine (
   end
 
   // Start and end the drain
+  // The start waits until the drain bit has been seen for a cycle, so that it
+  // reads engine_idle after the restart above, never the idle that stood
+  // before the bit was set.
   always_ff @(posedge core_clk) begin
     if (!core_rst_top_n) begin
       drain_seen <= 1'b0;
+      enable_seen <= 1'b0;
       drain_start <= 1'b0;
       draining <= 1'b0;
     end else begin
       drain_seen <= drain;
-      drain_start <= drain && engine_idle && !draining && !drain_start;
+      enable_seen <= enable;
+      drain_start <= drain && drain_seen && engine_idle && !draining && !drain_start;
       if (drain_start) begin
         draining <= 1'b1;
       end else if (drain_done) begin
