@@ -1,10 +1,10 @@
 Control runs
 ============
 
-Three engine bench runs cover the special cases of "Logrunner-NNP
-interfaces", section "Where requests meet", that no run had reached: a CTRL
-write while a drain runs, a drain written with CTRL.enable at 0 while an
-atom is open, and ENERGY_RUN's wrap at 32 bits. Each compares the force
+Four engine bench runs cover the special cases of "Logrunner-NNP
+interfaces" that no run had reached: a CTRL write while a drain runs, a
+drain written with CTRL.enable at 0 while an atom is open, ENERGY_RUN's wrap
+at 32 bits, and an atom accepted at the drain edge (below). Each compares the force
 records, ENERGY_RUN, ENERGY_FRAME and FRAME with the model, as the other runs
 do.
 
@@ -94,4 +94,114 @@ Not checked
 
 The new runs were not run on netlists, nor with any seed but 1. Since they
 are not sign-off bench runs, the sign-off's mutant and gate-level checks do
-not repeat them. ``make own-checks`` runs all three in both revisions.
+not repeat them. ``make own-checks`` runs them in both revisions.
+
+Atom at the drain edge
+----------------------
+
+``drain_edge`` covers step 1 of "Frames and the drain": a record accepted up
+to and including the cycle after the drain bit is set belongs to the old
+frame. Call B the core_clk edge that sets CTRL.drain. Each trial sends a frame
+of three one-record atoms, waits until the engine is idle and 300 cycles more
+(one more in each trial, to move the clocks' phase), writes CTRL = 0x3, and
+has a one-record atom (i = 417, j = 388) accepted near B. Up to B+1 the first
+drain must equal frame 2 of the case ``drain_edge`` (all four atoms) and the
+second must be all zero with ENERGY_FRAME 0. From B+2 on the atom is held, so
+the drains must equal frames 0 and 1. Every force record of both drains and
+both ENERGY_FRAME values are compared with the model.
+
+The bench finds B at the port. With an idle engine and every atom closed,
+``nbr_ready`` is first sampled low at B+3 wherever the record falls from B−2
+to B+2. That rule was checked against the RTL's drain register in every trial
+of a development run. The run reads only the ports. The write reaches the
+core 5 or 6 cycles after its address phase, depending on the phase of the two
+clocks, so each trial is classified by the offset it measured. Trials go on
+until every offset from B−2 to B+2 has run, and the run is fatal if one has
+not run after 24 trials. B+3 cannot be reached, because ``nbr_ready`` is low
+at that edge.
+
+Before the mend the sweep could start at the edge after the bit was set,
+from the idle flag that stood before it, while the record was still in the
+dispatcher. Its pair forces then reached the accumulator during the sweep.
+The mend (commit ``6f947da``) starts the sweep only once the bit has been
+seen for a cycle, so that it reads the idle flag after the restart of the
+settle count.
+
+To run it::
+
+   make bench-control CONTROL_RUNS=drain_edge CB=/tmp/checks THREADS=2 CHECK_CPUS=12-13
+   make bench-control CONTROL_RUNS=drain_edge BENCH_ROOT=<ECO tree> CB=/tmp/checks-eco THREADS=2 CHECK_CPUS=12-13
+
+Each run used seed 1 and took 3 to 5 s. The runs before the mend are on
+commit ``92482b7``, those after it on ``6f947da``. The ECO tree was built
+with ``make eco-tree`` from each of them, and all four ECO patches applied
+unchanged with ``--fuzz=0``. Both revisions printed the same trial lines.
+
+======  =============================  ====================================
+Offset  Before the mend (8 trials)     After the mend (7 trials)
+======  =============================  ====================================
+B−2     1 trial, pass                  2 trials, pass
+B−1     1 trial, fail                  1 trial, pass
+B       1 trial, fail                  2 trials, pass
+B+1     4 trials, each fails           1 trial, pass
+B+2     1 trial, pass                  1 trial, pass
+======  =============================  ====================================
+
+Each failing trial showed the fault as described. The first drain lacked
+both of the atom's forces and its ENERGY_FRAME held the three atoms alone. The
+pair forces landed on atoms 280, 281, 284 or 285, the entries that the sweep
+was passing, in the first drain, the second or both. The second ENERGY_FRAME
+held the atom's energy (−128) instead of 0. Lines from the log before the
+mend::
+
+   trial 1: drain bit 5 cycles after the write's address phase, atom accepted 4 cycles after it, at B-1, expected in drain 2
+   ERROR (drain 2): record 285: last 0 frame 2 atom 285 f=(1369,3683,2007), expected last 0 frame 2 atom 285 f=(0,0,0)
+   ERROR (drain 2): record 388: last 0 frame 2 atom 388 f=(0,0,0), expected last 0 frame 2 atom 388 f=(-1369,-3683,-2007)
+   ERROR (drain 2): record 417: last 0 frame 2 atom 417 f=(0,0,0), expected last 0 frame 2 atom 417 f=(1369,3683,2007)
+   ERROR (drain 2): ENERGY_FRAME of frame 2 reads 0x00000028, expected 0xffffffa8 (mask 0xffffffff)
+   ERROR (drain 3): record 280: last 0 frame 3 atom 280 f=(-1369,-3683,-2007), expected last 0 frame 3 atom 280 f=(0,0,0)
+   ERROR (drain 3): ENERGY_FRAME of frame 3 reads 0xffffff80, expected 0x00000000 (mask 0xffffffff)
+   drain edge: 8 trials, by offset B-2 1 B-1 1 B+0 1 B+1 4 B+2 1
+   BENCH FAIL drain_edge: 48 errors
+
+and after it::
+
+   trial 4: drain bit 6 cycles after the write's address phase, atom accepted 5 cycles after it, at B-1, expected in drain 8
+   drain 8: 512 force records, 0 mismatches, cycles 18860 to 19371
+   drain 9: 512 force records, 0 mismatches, cycles 19467 to 19978
+   drain edge: 7 trials, by offset B-2 2 B-1 1 B+0 2 B+1 1 B+2 1
+   BENCH PASS
+
+The other runs passed on the mended RTL in both revisions (``BENCH PASS``,
+seed 1). The engine runs were started through ``scripts/run_sim.py`` with
+the command line of ``make bench-control``.
+
+===========  ==============  =============  ========
+Run          Base            ECO            Cycles
+===========  ==============  =============  ========
+drain_edge   pass, 4 s       pass, 3 s      24,884
+ctrl_drain   pass, 2 s       pass, 4 s      14,916
+drain_open   pass, 3 s       pass, 3 s      15,511
+multiframe   pass, 7 s       pass, 6 s      67,181
+latency      pass, 2 s       pass, 3 s      15,012
+busy_access  pass, 4 s       pass, 3 s      35,514
+===========  ==============  =============  ========
+
+The engine testbench built with Verilator 5.046 (``--binary --timing``) on
+the base RTL printed the same trial lines for ``drain_edge``, with ``BENCH
+FAIL drain_edge: 48 errors`` before the mend and ``BENCH PASS`` after it.
+
+``drain_edge`` was not run on netlists, nor with any seed but 1, and the ECO
+tree was not built with Verilator. The clocks' phase at each write follows
+from the bench's fixed clocks, so which offsets repeat is the same in every
+run. The run holds ``force_ready`` high throughout.
+
+No run reaches the mend's second part, the restart of the idle count when
+CTRL.enable clears. Without it, the lock of tables, weights and the cutoff
+would read a stale idle flag for three cycles after the clear, while a record
+accepted in the cycle after it is still on its way. No access can arrive in
+that window from the ports: the next access after the CTRL write reaches the
+register block only after the bridge's handshake has closed and reopened,
+through two two-flop synchronizers on core_clk, which takes more than three
+core cycles at any clock ratio. The restart keeps the flag right without that
+argument.
