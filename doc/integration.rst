@@ -175,19 +175,22 @@ two-flop synchronizer in its own domain and then acts synchronously, so its
 clock must run while it is asserted, and assertion and release each take two
 edges. You can assert and release the two independently.
 
-A core reset clears every core register of the top and the four partitions,
-and with them every record and force in flight. ``nbr_ready`` and
-``force_valid`` fall at the fourth ``core_clk`` edge after ``core_rst_n`` falls.
-After the release the block clears its accumulator in 128 cycles with
-``nbr_ready`` low, and CTRL.enable stays 0 until the host sets it. Every AHB-Lite
-access gets ERROR until the clear ends, and a request in the bridge when the
-reset asserts ends with ERROR. The tables and weights in the SRAMs are kept.
+A core reset clears every core register of the top and the four partitions, and
+with them every record and force in flight. ``nbr_ready`` and ``force_valid``
+fall at the fourth ``core_clk`` edge after ``core_rst_n`` falls. After the
+release the block clears its accumulator in 128 cycles with ``nbr_ready`` low,
+and CTRL.enable stays 0 until the host sets it. Every AHB-Lite access gets ERROR
+until the clear ends. An access whose answer reaches the slave by the second
+``fab_clk`` edge after ``core_rst_n`` falls completes with that answer, and
+every other access in flight ends with ERROR. The tables and weights in the
+SRAMs are kept.
 
 A fabric reset resets the AHB-Lite slave and its half of the bridge.
-``ahb_hreadyout`` is 1 and ``ahb_hrdata`` and ``ahb_hresp`` are 0 during it. The
-core domain goes on with records, forces and the drain, and a write that it had
-already accepted takes effect. The first access after the release is served,
-even one taken in the cycle the reset releases.
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 during it. ``ahb_hrdata`` is not
+reset and holds the last read data. The core domain goes on with records, forces
+and the drain, and a write that it had already accepted takes effect. The first
+access after the release is served, even one whose address phase is at the first
+``fab_clk`` edge after ``fab_rst_n`` rises.
 
 Scan
 ----

@@ -55,7 +55,7 @@ ahb_hsize       in    3      fab_clk              only 3'b010 (word) is legal
 ahb_hwdata      in    32     fab_clk              write data
 ahb_hready      in    1      fab_clk              bus ready
 ahb_hreadyout   out   1      fab_clk      1       slave ready
-ahb_hrdata      out   32     fab_clk      0       read data
+ahb_hrdata      out   32     fab_clk              read data
 ahb_hresp       out   1      fab_clk      0       1 for ERROR
 scan_en         in    1                           shift enable, 0 in func
 scan_in         in    17                          [15:0] core chains, [16] fabric chain
@@ -112,8 +112,9 @@ not fixed. An ERROR is the two-cycle response (``ahb_hreadyout`` low with
 A transfer gets ERROR in these cases, and then changes nothing:
 
 * a size other than a word, or an unaligned address,
-* any access while the core domain is in reset or runs its clear sweep, and a
-  request in the bridge when the core reset asserts,
+* any access while the core domain is in reset or runs its clear sweep, and an
+  access in flight when the core reset asserts, unless its answer reaches the
+  slave by the second ``fab_clk`` edge after ``core_rst_n`` falls,
 * a table or weight access, or a CUTOFF write, unless CTRL.enable is 0 and
   STATUS.idle is 1.
 
@@ -129,10 +130,11 @@ Address          Name          Access  Fields
 0x0000           CTRL          RW      [0] enable (reset 0), [1] drain (write 1 to start, reads 1
                                        until the drain ends, writing 0 has no effect), [5:4]
                                        partition that table reads return (reset 0)
-0x0004           STATUS        R/W1C   [0] idle, [1] draining (sweep running), [2] clearing (reset
-                                       sweep), [3] neighbor overflow (sticky, W1C), [4] energy
-                                       overflow (ECO 2 revision, sticky, W1C, reads 0 in the base
-                                       revision), [5] enable
+0x0004           STATUS        R/W1C   [0] idle, [1] draining (sweep running), [2] reads 0 (no
+                                       access is answered during the clear sweep), [3] neighbor
+                                       overflow (sticky, W1C), [4] energy overflow (ECO 2
+                                       revision, sticky, W1C, reads 0 in the base revision), [5]
+                                       enable
 0x0008           FRAME         R       [6:0] frame number that the next drain sends, wraps at 128
 0x000C           ENERGY_RUN    R       energy of the atoms closed since the last sweep started,
                                        signed 32 bits, wraps
@@ -152,7 +154,8 @@ An atom's energy reaches ENERGY_RUN 4 cycles after the end of its pass, and
 ATOM_COUNT 3 cycles after it.
 
 STATUS.idle is 1 when no record, descriptor, gradient or pair force is in flight
-anywhere and no sweep runs. A record held by the dispatcher after a drain command
+anywhere and no sweep runs. An atom that has been opened and not yet closed
+counts as in flight. A record held by the dispatcher after a drain command
 does not count. The neighbor overflow bit is the OR of the four partitions'
 flags, and writing 1 to it clears all four. A record accepted counts in
 NBR_COUNT whether it is kept or dropped.
@@ -224,7 +227,9 @@ Partition ports
 ---------------
 
 All partition ports are on ``core_clk``, registered inside the partition, and
-face a register in the top.
+face a register in the top. The partition leaves reset at the first clock edge
+at which ``core_rst_n`` is high, and takes records and load-bus commands from
+the next edge on.
 
 ==============  ====  =====  ======  ===========================================================
 Port            Dir   Width  Reset   Description
@@ -251,7 +256,10 @@ cfg_addr        in    12             see below
 cfg_wdata       in    32             write data
 cfg_rvalid      out   1      0       read data valid
 cfg_rdata       out   32     0       read data
-cfg_idle        out   1              nothing in flight and all queues empty
+cfg_idle        out   1      0       nothing in flight and all queues empty. Low from the clock
+                                     edge after the one at which a record arrives. An atom whose
+                                     ``last`` has not arrived counts as idle once all of its
+                                     records are processed.
 cfg_overflow    out   1      0       sticky: a 65th in-cutoff record of an atom was dropped
 scan_en         in    1              shift enable
 scan_in         in    4              chain inputs
@@ -289,8 +297,9 @@ slot per partition, and a descriptor sent on the credit waits in the slot for
 the next pass. Gradients come back in the order in which that partition's
 descriptors were sent and are matched by that order. The four beats of a
 gradient come in order, 16 cycles apart, with ``grad_first`` on beat 0, and the
-partition takes each beat when it comes. The reverse unit holds three gradient
-slots, one for each outstanding atom.
+partition takes each beat when it comes. Beat 0 of a partition's next gradient
+may come 16 cycles after beat 3 of the previous one. The reverse unit holds
+three gradient slots, one for each outstanding atom.
 
 The load bus carries one command per ``cfg_valid`` pulse. A write takes effect in
 the partition and has no answer. A read is answered by one ``cfg_rvalid`` pulse
@@ -307,7 +316,7 @@ cfg_addr          Access  Meaning
 0x802             R       [0] overflow flag
 ================  ======  ==================================================================
 
-Other register addresses read as 0.
+Reads of 0x800, 0x801 and of other register addresses return 0.
 
 Where requests meet
 -------------------
@@ -341,6 +350,10 @@ Atom energy outside 16 bits       Base revision: e_atom wraps to 16 bits and no
                                   in both revisions.
 Energy overflow at the edge       The bit stays 1. The write clears only
 that a STATUS[4] write clears     overflows set at earlier edges.
+Neighbor overflow at the edge     The flag stays 1. The clear removes only drops at earlier
+at which a partition takes a      edges.
+STATUS[3] clear (load-bus write
+to 0x801)
 Two pair records for one atom     Both are added. The accumulator reads, adds and writes back,
 close together                    and a record that finds the same entry still in the pipeline
                                   takes the pending sum (same-atom bypass). The order is free
@@ -368,13 +381,17 @@ Core reset during a transfer      The transfer is abandoned. Records accepted si
                                   lost, ``force_valid`` falls even if the record was not taken,
                                   and FRAME returns to 0. The builder and the integrator must
                                   restart the frame.
-Core reset during an AHB-Lite     The access ends with ERROR. A table or weight word being
-access                            written holds either its old or its new value, never a mix.
+Core reset during an AHB-Lite     An access whose answer reaches the slave by the second
+access                            ``fab_clk`` edge after ``core_rst_n`` falls completes with that
+                                  answer. Every other access in flight ends with ERROR. A table
+                                  or weight word being written holds either its old or its new
+                                  value, never a mix.
 Fabric reset during an AHB-Lite   The master sees no answer. A write that the core side had
 access                            accepted takes effect, and read data is lost. The core domain
                                   and the ports on ``core_clk`` carry on.
 First access after a reset ends   After a fabric reset the first access is answered normally,
-                                  even a transfer taken in the cycle the reset releases.
+                                  even one whose address phase is at the first ``fab_clk`` edge
+                                  after ``fab_rst_n`` rises.
                                   After a core reset every access gets ERROR until the 128-cycle
                                   clear sweep ends.
 High half written without its     The staged value (or 0 after reset) is written as the low half.

@@ -263,8 +263,8 @@ idx    a      b       c         idx    a      b       c
 19     41     −1118   42525     31     12     −537    33292
 =====  =====  ======  ======    =====  =====  ======  ======
 
-Over r² from 2¹⁴ to 2²⁴ the relative error of inv is below 5.3·10⁻⁴ (model
-sweep in steps of 997).
+Over every r² from 2¹⁴ to 2²⁴ − 1 the relative error of inv is below
+5.5·10⁻⁴ (5.455·10⁻⁴ at r² = 16,775,296).
 
 Embedding lane
 ~~~~~~~~~~~~~~
@@ -331,10 +331,11 @@ is not applied again):
    X       = sat_24(((rr·T) >> 15) − ((sinv·Bu) >> 11))
    F_m     = sat_21((((u_m·X) >> 14) + ((sinv·B_(m+1)) >> 11)) >> 2)
 
-The partition sends (j, wrap_21(−F)) for every kept neighbor in buffer order and
-then (i, wrap_21(Σ F)) once per atom. An atom with no kept neighbor sends no
-pair record. The accumulator adds every record as acc[a] = wrap_21(acc[a] + F)
-per component, so the final value does not depend on the order of arrival.
+The partition sends (j, wrap_21(−F)) for every kept neighbor in the order in
+which the kept records arrived, and then (i, wrap_21(Σ F)) once per atom. An
+atom with no kept neighbor sends no pair record. The accumulator adds every
+record as acc[a] = wrap_21(acc[a] + F) per component, so the final value does
+not depend on the order of arrival.
 
 Saturation and wrap points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -499,7 +500,8 @@ fabric clock  fab_clk     2.5 ns (400 MHz)       10 ns            AHB-Lite slave
 ============  ==========  =====================  ===============  ================================
 
 The core clock is the LPDDR5X-8533 controller clock that paces the builder. The
-two clocks are asynchronous. Setup uncertainty is 30 ps and hold uncertainty
+two clocks are asynchronous. Each clock may run at its func period or slower,
+at any ratio to the other. Setup uncertainty is 30 ps and hold uncertainty
 8 ps on both, in both modes, with a 5% OCV derate at the slow corner (SS,
 0.63 V, 100 °C). Hold is checked at SS and FF. Only the bridge crosses between
 the domains, by a request and acknowledge handshake in which each control bit
@@ -534,14 +536,16 @@ A core reset alone does the following:
   ENERGY_FRAME and the sticky flags to 0.
 
 While the core is in reset or clearing, every AHB-Lite access gets an ERROR
-response, and a request in flight in the bridge when the core reset asserts is
-completed with ERROR, so the fabric side never waits on a domain in reset.
+response, so the fabric side never waits on a domain in reset. An access whose
+answer reaches the slave by the second ``fab_clk`` edge after ``core_rst_n``
+falls completes with that answer. Every other access in flight ends with ERROR.
 
 A fabric reset alone resets the AHB-Lite slave and its half of the bridge. The
 core side finishes a request that it had already accepted and drops its
-acknowledge. The slave keeps a transfer taken in the cycle its reset releases,
-so the first access after a fabric reset is served. Neighbor processing, force output and the drain go on, and no
-register changes except by that request.
+acknowledge. The first access after a fabric reset is served, even one whose
+address phase is at the first ``fab_clk`` edge after ``fab_rst_n`` rises.
+Neighbor processing, force output and the drain go on, and no register changes
+except by that request.
 
 There are two modes. In ``func`` both clocks run at speed and ``scan_en`` is 0.
 In ``shift`` both run at 10 ns and ``scan_en`` is 1. Capture uses the ``func``
@@ -572,12 +576,11 @@ total                                          937 ps
 
 The budgets count from the mean clock arrival at the port registers, so
 insertion delay does not enter them. The port registers of each level sit on
-leaf nets of their own next to the pins, within 30 ps of that mean. In the
-partition's constraints, with the 30 ps uncertainty on the clock, the 374.8 ps
-appear as an input or output delay of 937 − 374.8 − 30 = 532.2 ps, that is 60%
-of the period less the 30 ps uncertainty, which the 20% share already holds.
-The constraints use 532 ps, and the partition keeps 375 ps for its own logic at
-each port.
+leaf nets of their own next to the pins, within 30 ps of that mean. The
+partition's constraints give every port an input or output delay of 60% of the
+period, 0.6 × 937 = 562.2 ps, and the 30 ps setup uncertainty comes on top. The
+partition therefore keeps 937 − 562.2 − 30 = 344.8 ps for its own logic at each
+port, which is 30 ps less than its share above.
 
 The top-level ports carry the requirements' budgets:
 

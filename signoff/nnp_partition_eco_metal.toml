@@ -44,8 +44,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
-# Port budgets between the levels: every port is registered on both sides,
-# and the partition's own 40% of the period (375 ps) is its logic budget
+# Port budgets between the levels: every port is registered on both sides.
+# These 532 ps outside leave the partition 375 ps after the 30 ps
+# uncertainty. The constraints apply 562.2 ps (60% of the period) and leave
+# it 344.8 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]

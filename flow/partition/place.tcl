@@ -17,7 +17,7 @@ if {[info exists ::env(PLACE_HOOK)]} {
 # Check the macros before spending time on placement
 check_macros
 
-# Hold the port registers in the strip at the pin edge. The ports' 405 ps
+# Hold the port registers in the strip at the pin edge. The ports' 344.8 ps
 # must not cross the table cluster, which has no room for wires along x;
 # the way across is left to paths between registers, which have the whole
 # period.
