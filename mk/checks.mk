@@ -38,6 +38,7 @@ xcheck-partition xcheck-engine: xcheck-%:
 
 # Table-bank arbitration: a monitor on each partition's crossbar inside the
 # engine bench, and the crossbar alone with directed and random conflicts.
+# The crossbar run stops at elaboration if an instance port is left open.
 BANK_RUNS ?= bank0 edge conflict lanes_apart workload
 bank_bench_files = $(addprefix $(BENCH_ROOT)/,$(shell $(PYTHON) -c 'import json; print(*json.load(open("$(BENCH_ROOT)/designs/nnp_engine.json"))["files"])') \
   $(addprefix sim/macros/,$(notdir $(MACRO_MODELS))) tb/nnp_engine_tb.sv tb/nnp_engine_bank_tb.sv) $(ICG_MODEL)
@@ -47,12 +48,37 @@ bench-banks:
 	@mkdir -p $(CB)/banks
 	@status=0; \
 	$(pinned) $(PYTHON) scripts/run_sim.py bank-xbar --pass-line "BENCH PASS" --timeout 300 --logs $(CB)/banks \
-	  --simulator "$(call check_sim,bank_xbar_tb,$(BENCH_ROOT)/rtl/partition/bank_xbar.sv $(BENCH_ROOT)/tb/bank_xbar_tb.sv)" || status=1; \
+	  --simulator "$(call check_sim_pins,bank_xbar_tb,$(BENCH_ROOT)/rtl/partition/bank_xbar.sv $(BENCH_ROOT)/tb/bank_xbar_tb.sv)" || status=1; \
 	for run in $(BANK_RUNS); do \
 	  $(pinned) $(PYTHON) scripts/run_sim.py bank-monitor-$$run --pass-line "BENCH PASS" --timeout 600 --logs $(CB)/banks \
 	    --simulator "$(call check_sim,nnp_engine_bank_tb,$(bank_bench_files) +test=$$run +cases=$(BENCH_ROOT)/tests/cases)" || status=1; \
 	done; \
 	exit $$status
+
+# ECO 1's crossbar under two bad inputs, each of which must fail: the base
+# bench, which leaves clk and rst_n open, must stop at elaboration, and a
+# copy of the RTL whose lead never moves must fail the ECO bench.
+XBAR_FAULT := $(CB)/xbar-fault
+xbar_fault_sim = $(pinned) $(PYTHON) scripts/run_sim.py $(1) --pass-line "BENCH PASS" --timeout 300 --logs $(XBAR_FAULT) \
+  --simulator "$(call check_sim_pins,bank_xbar_tb,$(2))"
+
+.PHONY: bench-xbar-fault
+bench-xbar-fault: eco-tree
+	@rm -rf $(XBAR_FAULT)
+	@mkdir -p $(XBAR_FAULT)/rtl/partition
+	@if $(call xbar_fault_sim,xbar-fault-ports,$(ECO_TREE)/rtl/partition/bank_xbar.sv tb/bank_xbar_tb.sv); then \
+	  echo "bench-xbar-fault: FAIL, the crossbar bench passed with clk and rst_n open"; exit 1; \
+	fi
+	@grep "$(CHECK_PIN_MESSAGE)" $(XBAR_FAULT)/xbar-fault-ports_seed1.log \
+	  || { echo "bench-xbar-fault: FAIL, the open ports failed without a pin message"; exit 1; }
+	@cp $(ECO_TREE)/rtl/partition/bank_xbar.sv $(XBAR_FAULT)/rtl/partition/
+	patch -p1 --batch --forward --fuzz=0 --quiet -d $(XBAR_FAULT) < tests/cases/xbar_lead_stuck.patch
+	@if $(call xbar_fault_sim,xbar-fault-stuck,$(XBAR_FAULT)/rtl/partition/bank_xbar.sv $(ECO_TREE)/tb/bank_xbar_tb.sv); then \
+	  echo "bench-xbar-fault: FAIL, the ECO bench passed a lead that never moves"; exit 1; \
+	fi
+	@grep "BENCH FAIL bank_xbar" $(XBAR_FAULT)/xbar-fault-stuck_seed1.log \
+	  || { echo "bench-xbar-fault: FAIL, the stuck lead failed without the bench's verdict"; exit 1; }
+	@echo "bench-xbar-fault: PASS, the crossbar bench caught the open ports and the stuck lead"
 
 # Forward budget: each record timed from nbr_* to its first G at the
 # contraction array, inside the engine bench. The fault run adds register

@@ -37,3 +37,7 @@ $(ECO_BUILD)/applied.txt: $(ECO_BUILD)/tree.stamp
 .PHONY: eco-tree
 eco-tree: $(ECO_BUILD)/applied.txt
 	@echo "eco-tree: $(ECO_TREE) holds $$(tr '\n' ' ' < $<)"
+
+# The crossbar's fault runs take ECO 1's RTL, so only the ECO revision's
+# own checks run them
+own-checks-rtl: $(if $(filter $(ECO_TREE),$(BENCH_ROOT)),bench-xbar-fault)

@@ -159,7 +159,7 @@ OpenROAD, KLayout, Verilator, the tools' Python 3.11 and the system's Python 3 w
 | `make check-floorplan`, `make floorplan-spare-hole` | the floorplan check of both placed levels, spares included, and its run on a copy with one spare cluster taken out, which must fail |
 | `make views` | the hand-off views of both levels and revisions: GDS, LEF, Liberty and SPEF at each corner, netlist, and SDC per mode (`make views-base` for the base alone) |
 | `make signoff` | the release run: every layout of both revisions from the committed files, the whole sign-off of the four layouts one at a time under the release bars, the project's own checks and the views beside them (4 h 45 min at THREADS=8); phases and times go to `build/signoff.log` |
-| `make own-checks` | four-state reset check, the crossbar benches and the bank monitor, the control and wrap runs, the forward-budget monitor and its fault run, scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share (`own-checks-rtl`, `own-checks-layout` and `own-checks-signoff` run each group) |
+| `make own-checks` | four-state reset check, the crossbar benches with their fault runs (ECO revision) and the bank monitor, the control and wrap runs, the forward-budget monitor and its fault run, scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share (`own-checks-rtl`, `own-checks-layout` and `own-checks-signoff` run each group) |
 
 `build/` holds all results and is never committed. Make it a link to a
 folder outside the checkout if you want results to survive a clean clone.
