@@ -948,6 +948,9 @@ record is held until the sweep ends. A bank monitor on each partition's
 crossbar (``make bench-banks``) counts the conflicts and checks the grant, the
 winning address and the held request in the ``bank0``, ``edge``, ``workload``
 and ``conflict`` runs, and the crossbar's own bench forces conflicts directly.
+That bench stops if a port of the crossbar is left open, and in the ECO
+revision it holds the core reset for 4 cycles in the middle of its random
+traffic and checks that lane 0 leads after it.
 The ``conflict`` case gives each neighbor a segment whose first bank is the
 one that the other lane asks for in that cycle, so the lanes meet at every
 neighbor start. Which lane lost the last conflict decides where the lanes
