@@ -155,11 +155,16 @@ routing".
      - serious
      - Fixed in the specification and the RTL. The builder waits for the
        drain write. A record is tagged with the drain bit at acceptance, and a
-       held first record does not count as busy.
+       held first record does not count as busy. The sweep starts only once
+       the drain bit has been seen for a cycle, so that it reads the idle
+       flag after the settle count restarts, and clearing CTRL.enable
+       restarts the count too.
      - ``+test=multiframe``; ``+test=latency`` offers one-record atoms back
        to back across the drain write, so that records are accepted in the
-       cycle the bit is set and the next, and the one after is held
-     - fixed, both pass
+       cycle the bit is set and the next, and the one after is held;
+       ``make bench-control`` (``drain_edge``) has one atom accepted at each
+       edge from B−2 to B+2 on an idle engine (``runs/bench-control.rst``)
+     - fixed, all pass
    * - S4
      - The energy is neither per frame nor cleared at a defined time, so a host
        that reads it after the drain may get part of the next frame.

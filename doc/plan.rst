@@ -968,7 +968,10 @@ records, the CTRL readback, and that the next frame waits for the enable. The
 last atom is half sent, and checks that no record is taken and no sweep
 starts for 2,000 cycles after the other atoms, and that the forces match the
 model with the whole atom in the old frame once the engine is enabled again.
-The sign-off bench takes at most twelve runs, so these two run in ``make
+The ``drain_edge`` run has a one-record atom accepted at each edge from two
+before to two after the one that sets the drain bit, on an idle engine, and
+checks both drains and both ENERGY_FRAME values against the model. The
+sign-off bench takes at most twelve runs, so these three run in ``make
 bench-control`` on the engine testbench alone, and ``lanes_apart`` runs only
 under the bank monitor.
 ENERGY_RUN's wrap at 32 bits needs more than 65,536 full-scale atoms, so the

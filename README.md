@@ -118,7 +118,7 @@ No check is open: `signoff/pending` is empty. Known limits, in short:
   for their atom's contraction bank, a wait that the requirements' condition
   (a free lane, no bank conflict) does not name. Three such records in the
   `edge` run took 117, 181 and 245 cycles (`runs/bench-budget.rst`).
-- `ctrl_drain` and `drain_open` run outside the sign-off bench, which takes
+- `ctrl_drain`, `drain_open` and `drain_edge` run outside the sign-off bench, which takes
   at most twelve runs, so the sign-off's mutant and gate-level checks do not
   repeat them. `energy_wrap` starts from a forced ENERGY_RUN.
 - In release 1.0.1 neither base layout has spare cells, so ECO 1 and ECO 2
