@@ -89,12 +89,12 @@ set boxes [lmap partition $partitions { lmap value [list [[$partition getBBox] x
 set spine_box [list [lindex $boxes 0 2] [lindex $core_box 1] [lindex $boxes 1 0] [lindex $core_box 3]]
 set corner_box [list [lindex $boxes 1 2] [lindex $core_box 1] [lindex $core_box 2] [lindex $boxes 1 1]]
 set spare_pitch 35.0
-# The corner region's SRAMs push some centres aside (off_obstacles), which
-# left a register 25.1 um from the nearest cluster on a 35 um grid (CI's top,
-# placed on the partition's placement abstract). Seven rows of 29 um there
-# in place of six of 34 bring the grid's own worst case to about 21 um on both
-# that top and the flow's.
-lappend corner_box 35.0 30.0
+# The corner region's SRAMs push some centres aside (off_obstacles), and on
+# seven rows a register east of an SRAM came 25.3 um from the nearest cluster
+# (CI's top, placed on the partition's placement abstract). Eight rows of
+# 25.4 um bring the farthest free point of the region to 22.1 um from a grid
+# centre, against 24.5 um on seven.
+lappend corner_box 35.0 28.0
 set clusters {}
 foreach centre [spare_grid g [list $spine_box $corner_box] $spare_pitch] {
   lappend clusters [concat $centre [list $::spare_general]]
