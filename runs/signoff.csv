@@ -6,19 +6,19 @@ nnp_engine,bench_single_record_cycles,300
 nnp_engine,bench_small_atoms_neighbors_per_kcycle,970.3
 nnp_engine,bench_workload_end_ns,85296.3
 nnp_engine,bench_workload_start_ns,52202.4
-nnp_engine,cell_area_um2,9896.74
+nnp_engine,cell_area_um2,9540.69
 nnp_engine,core_area_um2,219283
 nnp_engine,die_area_um2,223389
 nnp_engine,excepted_endpoints,373
 nnp_engine,exceptions,11
-nnp_engine,hold_slack_ns,0.009779
+nnp_engine,hold_slack_ns,0.008977
 nnp_engine,max_delays_ns,0.937
 nnp_engine,period_ns,0.937
-nnp_engine,power_mw,315.699
-nnp_engine,setup_slack_ns,0.010174
-nnp_engine,synth_cells,46319
-nnp_engine,timed_endpoints,50849
-nnp_engine,wire_length_um,724918
+nnp_engine,power_mw,315.607
+nnp_engine,setup_slack_ns,0.031248
+nnp_engine,synth_cells,46478
+nnp_engine,timed_endpoints,50853
+nnp_engine,wire_length_um,724683
 nnp_engine_eco,bench_cycles,91146
 nnp_engine_eco,bench_frame_neighbors_per_kcycle,929
 nnp_engine_eco,bench_neighbors_per_kcycle,970.6
@@ -26,20 +26,20 @@ nnp_engine_eco,bench_single_record_cycles,300
 nnp_engine_eco,bench_small_atoms_neighbors_per_kcycle,973.5
 nnp_engine_eco,bench_workload_end_ns,85251.3
 nnp_engine_eco,bench_workload_start_ns,52202.4
-nnp_engine_eco,cell_area_um2,9923.38
+nnp_engine_eco,cell_area_um2,9563.69
 nnp_engine_eco,core_area_um2,219283
 nnp_engine_eco,die_area_um2,223389
-nnp_engine_eco,eco_cells,262
+nnp_engine_eco,eco_cells,190
 nnp_engine_eco,excepted_endpoints,373
 nnp_engine_eco,exceptions,11
-nnp_engine_eco,hold_slack_ns,0.00855
+nnp_engine_eco,hold_slack_ns,0.008981
 nnp_engine_eco,max_delays_ns,0.937
 nnp_engine_eco,period_ns,0.937
-nnp_engine_eco,power_mw,315.798
-nnp_engine_eco,setup_slack_ns,0.010289
-nnp_engine_eco,synth_cells,46952
-nnp_engine_eco,timed_endpoints,50969
-nnp_engine_eco,wire_length_um,732281
+nnp_engine_eco,power_mw,315.703
+nnp_engine_eco,setup_slack_ns,0.01355
+nnp_engine_eco,synth_cells,47375
+nnp_engine_eco,timed_endpoints,50973
+nnp_engine_eco,wire_length_um,732525
 nnp_partition,bench_cycles,91194
 nnp_partition,bench_frame_neighbors_per_kcycle,927.7
 nnp_partition,bench_neighbors_per_kcycle,968.6
