@@ -200,19 +200,40 @@ shift, hold ``scan_en`` at 1 and run both clocks at 10 ns. Capture uses the
 func constraints with ``scan_en`` at 0. Every clock gate opens while
 ``scan_en`` is 1.
 
-=====  ===========================  ========  =====  =======
-Chain  Ports                        Clock     Flops  Inverts
-=====  ===========================  ========  =====  =======
-0      scan_in[0], scan_out[0]      core_clk  5,433  yes
-1–15   scan_in[n], scan_out[n]      core_clk  5,434  no
-16     scan_in[16], scan_out[16]    fab_clk   113    yes
-=====  ===========================  ========  =====  =======
+The chains differ between the revisions, because each ECO stage stitches its
+new registers into existing chains ahead of one of their members. Each such
+register lengthens its chain by one flop and flips the chain's polarity.
 
-Each core chain runs through a segment of the top's registers and then one
-partition chain, and chains 4p to 4p + 3 end in ``u_part``\ *p*. A chain that
-inverts returns the complement of what was shifted in. A full load takes 5,434
-shift cycles, 54.3 µs at 10 ns. The chains were traced on the routed netlists
-of engine-route 16 and partition-route 5.
+=====  ==========================  ========  ==============  ==============
+Chain  Ports                       Clock     Base revision   ECO revision
+=====  ==========================  ========  ==============  ==============
+0      scan_in[0], scan_out[0]     core_clk  5,434           5,434
+1      scan_in[1], scan_out[1]     core_clk  5,434           5,434
+2      scan_in[2], scan_out[2]     core_clk  5,434           5,435, inverts
+3      scan_in[3], scan_out[3]     core_clk  5,434           5,434
+4      scan_in[4], scan_out[4]     core_clk  5,434           5,434
+5      scan_in[5], scan_out[5]     core_clk  5,434           5,434
+6      scan_in[6], scan_out[6]     core_clk  5,434           5,435, inverts
+7      scan_in[7], scan_out[7]     core_clk  5,434           5,445, inverts
+8      scan_in[8], scan_out[8]     core_clk  5,434           5,443, inverts
+9      scan_in[9], scan_out[9]     core_clk  5,434           5,438
+10     scan_in[10], scan_out[10]   core_clk  5,434           5,436
+11     scan_in[11], scan_out[11]   core_clk  5,434           5,434
+12     scan_in[12], scan_out[12]   core_clk  5,434           5,435, inverts
+13     scan_in[13], scan_out[13]   core_clk  5,434           5,438
+14     scan_in[14], scan_out[14]   core_clk  5,434           5,435, inverts
+15     scan_in[15], scan_out[15]   core_clk  5,434           5,434
+16     scan_in[16], scan_out[16]   fab_clk   113, inverts    113, inverts
+=====  ==========================  ========  ==============  ==============
+
+The table gives each chain's flops, and "inverts" where the chain returns the
+complement of what was shifted in. Each core chain runs through a segment of the
+top's registers and then one partition chain, and chains 4p to 4p + 3 end in
+``u_part``\ *p*. ECO 1 adds one register to chain 2 of every partition, and ECO
+2 adds 30 registers to the top's segments. A full load takes 5,434 shift cycles
+(54.3 µs at 10 ns) in the base revision and 5,445 (54.5 µs) in the ECO revision.
+The chains were traced (``scripts/scan_chains.py``) on the routed netlists of
+both levels and revisions, built from commit 835cdc3.
 
 Keep-outs
 ---------
