@@ -289,15 +289,15 @@ Level      Clusters                    Cells     Places
 partition  36 general, 1 targeted      938       a 6 × 6 grid over the core, and the
                                                  arbiter cluster (181 cells) in the
                                                  room beside the bank arbiter
-top        33 general, 9 targeted      1,090     the spine (12 clusters) and the
-                                                 corner region (21), and one beside
+top        36 general, 9 targeted      1,153     the spine (12 clusters) and the
+                                                 corner region (24), and one beside
                                                  each register that ECO 2 widens
 =========  ==========================  ========  =====================================
 
 No register of a partition lies more than 23.9 µm from a cluster's centre,
-and no register of the top's spine and corner region more than 22.6 µm
-(floorplan check on the placed layouts of commit ef43cfa, the top's in CI). The AHB-Lite bridge
-in the top's west strip has no cluster near it.
+and no register of the top's spine and corner region more than 21.0 µm
+(floorplan check on the placed layouts of commit 9a595c1). The AHB-Lite
+bridge in the top's west strip has no cluster near it.
 
 Every input of a spare, the flops' CLK, SE and SI included, is tied to its
 cluster's tie net, and every output is open. The spares are on no scan
@@ -309,10 +309,8 @@ net of the tree and between two neighbors of a scan chain. Inputs that the
 change leaves unused stay on the tie net. It must not add, remove, resize
 or move any cell, fill and taps included, since the base layers are fixed.
 
-Release 1.1 is not released: in its release run the seven-row top failed
-the sign-off's record check and its ECO 2 layout failed setup and the cell
-limit (README, ``runs/release.rst``). The other figures of this document come
-from release 1.0.1's base revision, whose layouts pass the whole sign-off.
+Release 1.1 is not released, since no release run has run on its present
+layouts (README, ``runs/release.rst``).
 
 Views
 -----

@@ -135,7 +135,7 @@ Attempt                                                 Result             Farth
 ======================================================  =================  ==========
 1: one 200 ps budget                                    stopped: no free   
                                                         ``AO332x1`` left
-2: mapped by the base's timing, ``AO332x1`` and         setup -1,339.5 ps, 238.8 um
+2: mapped by the base's timing, ``AO332x1`` and         setup -1,339.5 ps  238.8 um
    ``MAJx2`` barred (four and three at the top)         hold -177.3 ps
 3: as 2, with a pair of ``BUFx12f`` spares on every     stopped: seven
    new net whose loads lie over 150 um from its driver  long nets, twelve
@@ -169,13 +169,50 @@ Places
 ------
 
 The pictures show the spare cells of the 1.1 base layouts after placement,
-highlighted (``make pictures``; the top's drawn again from the seven-row top
-of commit 28eb5c5, whose base layout equals that of ef43cfa): the partition's 6 × 6 grid with the
-arbiter cluster mid-channel between the table banks, and the top's column
-of clusters in the spine and a grid of seven rows in the corner region, with the targeted
-clusters of ECO 2 beside the spine's register block and in the corner
-region.
+highlighted (``make pictures``, the top's from the layout of commit 9a595c1):
+the partition's 6 × 6 grid with the arbiter cluster mid-channel between the
+table banks, and the top's column of clusters in the spine and a grid of
+eight rows in the corner region, with the targeted clusters of ECO 2 beside
+the spine's register block and in the corner region.
 
 .. image:: partition-spares.png
 
 .. image:: engine-spares.png
+
+Eighth row in the corner region
+-------------------------------
+
+At the drain-start mend (commit 835cdc3) CI's top, which is placed on the
+partition's placement abstract, failed the floorplan check::
+
+  FAIL: register u_accum.g_fifo[1].u_fifo.g_entry[4].stored[70]$_DFF_P_ lies
+  25.3 um (straight line) from the nearest spare cluster centre (g26), at most
+  25 over 11833 registers
+
+The register stands at (540.7, 145.3) um, between an SRAM and the core's
+east edge, where the SRAMs had pushed clusters g26 and g29 aside (g26 from
+x = 526 to 518.9 um). The flow's own top of the same commit passed at
+22.3 um, and the same top placed with 8 threads in place of 4 failed alike,
+so the placement decides whether a register crosses 25 um. The grid was
+replayed on a 1 um lattice of the free area of the spine and the corner
+region, with the SRAMs' push as in ``flow/common/spares.tcl``:
+
+==========================  ========  ==========================
+Corner grid                 Clusters  Farthest free point
+==========================  ========  ==========================
+seven rows of 29 um         33        24.5 um, at (541.2, 146.7)
+eight rows of 25.4 um       36        22.1 um, at (541.2, 132.7)
+==========================  ========  ==========================
+
+With eight rows (commit 9a595c1) the floorplan check passes on both tops:
+
+=====================  ===============  ==========  ============
+Top                    Farthest         Spare       Share of
+                       register         cells       placed cells
+=====================  ===============  ==========  ============
+CI's top               23.1 um (g29)    1,153       2.09%
+the flow's top         21.0 um (g26)    1,153       2.10%
+=====================  ===============  ==========  ============
+
+The lattice replay was a script outside the project, run once; the
+floorplan check is what judges the layouts.
