@@ -215,12 +215,12 @@ Chain  Ports                       Clock     Base revision   ECO revision
 5      scan_in[5], scan_out[5]     core_clk  5,434           5,434
 6      scan_in[6], scan_out[6]     core_clk  5,434           5,435, inverts
 7      scan_in[7], scan_out[7]     core_clk  5,434           5,445, inverts
-8      scan_in[8], scan_out[8]     core_clk  5,434           5,443, inverts
-9      scan_in[9], scan_out[9]     core_clk  5,434           5,438
-10     scan_in[10], scan_out[10]   core_clk  5,434           5,436
+8      scan_in[8], scan_out[8]     core_clk  5,434           5,442
+9      scan_in[9], scan_out[9]     core_clk  5,434           5,439, inverts
+10     scan_in[10], scan_out[10]   core_clk  5,434           5,437, inverts
 11     scan_in[11], scan_out[11]   core_clk  5,434           5,434
-12     scan_in[12], scan_out[12]   core_clk  5,434           5,435, inverts
-13     scan_in[13], scan_out[13]   core_clk  5,434           5,438
+12     scan_in[12], scan_out[12]   core_clk  5,434           5,437, inverts
+13     scan_in[13], scan_out[13]   core_clk  5,434           5,435, inverts
 14     scan_in[14], scan_out[14]   core_clk  5,434           5,435, inverts
 15     scan_in[15], scan_out[15]   core_clk  5,434           5,434
 16     scan_in[16], scan_out[16]   fab_clk   113, inverts    113, inverts
@@ -233,7 +233,7 @@ top's registers and then one partition chain, and chains 4p to 4p + 3 end in
 2 adds 30 registers to the top's segments. A full load takes 5,434 shift cycles
 (54.3 µs at 10 ns) in the base revision and 5,445 (54.5 µs) in the ECO revision.
 The chains were traced (``scripts/scan_chains.py``) on the routed netlists of
-both levels and revisions, built from commit 835cdc3.
+both levels and revisions, built from commit 9a595c1.
 
 Keep-outs
 ---------

@@ -295,3 +295,27 @@ The partition's ECO 1 stage does not use the rule and gave the same figures
 as before (+6.6 ps, 91 cells). The metal-only stage shares the rule for
 cells set off a partition; its three attempts in ``runs/spares.rst`` ran
 before the change and were not run again.
+
+ECO 2 on the top of the drain-start mend
+----------------------------------------
+
+The drain-start mend (commit 6f947da) adds one register and a few gates to
+the top, and commit 9a595c1 adds an eighth row of spare clusters in the
+corner region (``spares.rst``), so the base top was laid out again (flow:
++22.6 ps at route, hold +9.4 ps) and ECO 2 ran on it with the same stage.
+Built at commit 9a595c1 in the working build folder::
+
+  eco: start slacks (setup hold) slow {22.57 21.19} fast {234.95 9.41}
+  eco: 1 of 161 new cells start in the room, the rest beside their logic
+  eco: 47 new cells start beside the register whose data input they drive
+  eco: routed slacks (setup hold) slow {-561.66 21.19} fast {234.79 9.34}
+  eco: repair changed 51 of 6963 cells near the new logic
+  eco: repaired slacks (setup hold) slow {3.13 21.19} fast {234.75 9.41}
+  eco: worst slack at the new cells (setup hold) 9.568176 9.876862
+  eco: 161 cells added, 38 removed, 0 routing violations
+  eco_cells: 190 cells added or moved, limit 400
+
+The flow's repaired slack is in layout mode. The same stage on the top of
+commit 835cdc3 (seven rows, the mend alone) had routed at -605.1 ps and
+repaired to +3.5 ps with 274 cells. ECO 1 on the partition, which neither
+change touches, gave the same figures as before (+6.6 ps, 91 cells).

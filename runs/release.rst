@@ -1,6 +1,85 @@
 Release run
 ===========
 
+Drain-start mend: whole sign-offs at 9a595c1
+--------------------------------------------
+
+The drain-start mend (commit 6f947da) changes the top's RTL, so the layouts
+were built again and each had a whole sign-off of its own, one at a time, in
+the working build folder (a link to a folder under ``/var/cache``) on
+2026-12-23. This is not a release run: no ``make signoff`` ran from an empty
+build folder on these layouts. Times are UTC.
+
+========  ==============================================================
+Start     Step
+========  ==============================================================
+06:20     partition and ECO 1 built at a6c5ffe, then the partition's
+          sign-off under ``--release`` (SIGNOFF PASS, 29 passed), which
+          the rebuild below superseded
+07:14     commit 835cdc3 (case and run ``drain_edge``, the mend, the
+          crossbar bench, documents): base layouts built again. The
+          partition came out with the same DEF, netlist, LEF and Liberty
+          views; its GDS carries the build time in its header, so the
+          earlier run had not judged it
+07:23     ``nnp_partition`` sign-off under ``--release``; ECO layouts
+          beside it
+08:11     ``nnp_engine`` sign-off with ``--record`` started
+08:15     CI on a clean clone of 835cdc3 failed the top's floorplan check
+          (a register 25.3 um from a spare cluster, ``spares.rst``). The
+          engine run was stopped at 08:22 and its results discarded
+08:23     ``nnp_partition_eco`` sign-off under ``--release`` (its layout
+          is untouched by what follows)
+08:25     commit 9a595c1 (eighth row of spare clusters in the corner
+          region): base top built again, then ECO 2 on it
+08:55     CI on a clean clone of 9a595c1, passed at 09:20
+09:08     ``nnp_engine`` sign-off with ``--record``, base own checks of
+          the layouts beside it
+10:11     ``nnp_engine_eco`` sign-off with ``--record``, base own checks
+          on the sign-off beside it
+11:14     ECO own checks on the sign-off, ended 11:28
+========  ==============================================================
+
+===================  =======================================  =======  =====  ======  ========
+Layout               Verdict                                  Setup    Hold   Power   Cells
+                                                              (ps)     (ps)   (mW)    changed
+===================  =======================================  =======  =====  ======  ========
+nnp_partition        SIGNOFF PASS under ``--release``, 29     +35.0    +8.6   67.36
+                     passed
+nnp_engine           SIGNOFF PASS with ``--record``, 29       +31.2    +9.0   315.61
+                     passed
+nnp_partition_eco    SIGNOFF PASS under ``--release``, 30     +14.8    +8.6   67.37   91
+                     passed
+nnp_engine_eco       SIGNOFF FAIL with ``--record``, 29       +13.6    +9.0   315.70  190
+                     passed, failed: electrical
+===================  =======================================  =======  =====  ======  ========
+
+"Cells changed" counts the cells that the ECO added or moved. The tops ran
+with ``--record`` because their layouts changed: against the old record the
+base top's setup slack (+31.2 against +10.2 ps) and cell area (9,540.7
+against 9,896.7 um2) lie outside the 2% band. The runs' result lines are in
+``signoff-1.1/``.
+
+The own checks ran beside the sign-offs. In the base revision every one
+passed, ``budget-fault-latency: FAIL`` being the fault run, which must fail.
+Flat timing across the levels (setup/hold): func SS +35.0/+21.0 ps, func FF
++214.5/+8.6, shift SS +433.1/+24.5, shift FF +645.1/+9.0. The IR drop summed
+over the levels is 2.352% on VDD and 2.173% on VSS. In the ECO revision every own check passed as well (the fault runs
+``budget-fault-latency``, ``xbar-fault-ports`` and ``xbar-fault-stuck`` fail
+as they must): flat timing func SS +13.5/+20.9 ps, func FF +215.9/+8.6, shift
+SS +433.5/+24.8, shift FF +645.4/+9.0, and IR drop 2.358% on VDD and 2.173%
+on VSS.
+
+The ECO 2 top fails the sign-off's electrical check on one pin::
+
+  FAIL  electrical   11 of 13 items passed, 345 s
+          fail slew/func/SS: 1 pins over; worst eco2_g119/C 0.34 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst eco2_g119/C 0.34 ns (at most 0.32)
+
+``eco2_g119`` is an ``OA211x2`` that the ECO 2 stage added. The stage's
+repair fixed its setup and hold but left that input's slew over the limit.
+The cause was not looked into in this work, and no further run was made.
+The failing run still wrote its figures to ``runs/signoff.csv``, as
+``--record`` does, so the record holds this layout's figures.
 Release 1.1: after the run on ef43cfa
 -------------------------------------
 

@@ -14,9 +14,8 @@ in `doc/integration.rst`.
 
 ## Status
 
-**The layouts of commit `835cdc3` are signed off at every level of both
-revisions, in whole runs in the working build folder; release 1.1 is not
-released.** Commit `6f947da` mends the drain start. Before it, the sweep
+**At commit `9a595c1` three of the four layouts are signed off in whole runs;
+the ECO 2 top fails one slew limit, and release 1.1 is not released.** Commit `6f947da` mends the drain start. Before it, the sweep
 could start at the edge after CTRL.drain was set, while an atom accepted one
 cycle before, at or one cycle after that edge was still in the dispatcher.
 Its pair forces then landed on the entries that the sweep was passing, and
@@ -24,24 +23,30 @@ its energy in the next frame. Release 1.0.1 and every earlier layout have
 this fault. The run `drain_edge` (`make bench-control`) shows it and passes
 with the mend in both revisions (`runs/bench-control.rst`).
 
-The mend changes only the top's RTL. The partition rebuilt to the same DEF,
-netlist, LEF and Liberty views, the base top was laid out again, and ECO 1
-and ECO 2 ran again on those by their stages. Each of the four layouts then
-had a whole sign-off of its own, one at a time, on 2026-12-23
+The mend changes only the top's RTL. On the new top, CI's placement put one
+register 25.3 um from a spare cluster, so commit `9a595c1` gives the corner
+region an eighth row of clusters (`runs/spares.rst`). The partition rebuilt
+to the same DEF, netlist, LEF and Liberty views, the base top was laid out
+again, and ECO 1 and ECO 2 ran again on those by their stages
+(`runs/eco.rst`). Each of the four layouts then had a whole sign-off of its
+own, one at a time, in the working build folder on 2026-12-23
 (`runs/release.rst`):
 
 | Layout | Verdict | Setup | Hold | Power | Cells added or moved |
 |---|---|---|---|---|---|
 | `nnp_partition` | SIGNOFF PASS under `--release`, 29 passed | +35.0 ps | +8.6 ps | 67.36 mW | |
-| `nnp_engine` | @ENGINE_VERDICT@ | @ENGINE_SETUP@ | @ENGINE_HOLD@ | @ENGINE_POWER@ | |
-| `nnp_partition_eco` | @PECO_VERDICT@ | @PECO_SETUP@ | @PECO_HOLD@ | @PECO_POWER@ | 91 |
-| `nnp_engine_eco` | @EECO_VERDICT@ | @EECO_SETUP@ | @EECO_HOLD@ | @EECO_POWER@ | 274 |
+| `nnp_engine` | SIGNOFF PASS with `--record`, 29 passed | +31.2 ps | +9.0 ps | 315.61 mW | |
+| `nnp_partition_eco` | SIGNOFF PASS under `--release`, 30 passed | +14.8 ps | +8.6 ps | 67.37 mW | 91 |
+| `nnp_engine_eco` | SIGNOFF FAIL with `--record`, 29 passed, failed: electrical (slew 0.34 ns at `eco2_g119/C`, a new cell of ECO 2, against at most 0.32 ns, func and shift SS) | +13.6 ps | +9.0 ps | 315.70 mW | 190 |
 
 Both tops ran with `--record`, since their layouts changed, so
 `runs/signoff.csv` now holds their figures. The partitions ran under the
-release bars. @OWN_CHECKS@ Release 1.1 still needs its release run (`make
-signoff` from an empty build folder). Release 1.0.1 below stays the last
-release.
+release bars. Every own check passed in both revisions, flat timing included
+(func SS setup +35.0 ps in the base and +13.5 ps in the ECO revision,
+`runs/release.rst`). The ECO 2 top's slew miss is open: the ECO stage's
+repair must fix that pin and the top be signed off again. Release 1.1 also
+still needs its release run (`make signoff` from an empty build folder).
+Release 1.0.1 below stays the last release.
 
 | Item | State | Record |
 |---|---|---|
@@ -49,12 +54,12 @@ release.
 | Spare cells, top | 36 general clusters (spine 12, corner region 24 in eight rows) and 9 beside the registers that ECO 2 widens, 1,153 cells (2.10% of placed cells; the general grid alone 1.38%, set by the 25 um distance), no spine or corner register over 21.0 um from a cluster (23.1 um on CI's top) | floorplan check, in CI and on the layout of `9a595c1` |
 | Floorplan check on a layout with a hole in the grid | fails as it must (46.0 um) | `make floorplan-spare-hole` |
 | Base margin for the changes | top: 60 ps on the energy add and 40 ps on the register block's energy sum (layout mode). Partition: none, since the metal-only grant path's loss exceeded what a base could hold | `flow/constraints/`, `runs/spares.rst` |
-| Global route overflow, bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 2,521 tracks on 2,288 edges adjusted, 0 full | router log `GRT-9010` |
+| Global route overflow, bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 1,984 tracks on 1,848 edges adjusted, 0 full | router log `GRT-9010` |
 | Metal-only ECO 1 | missed after three attempts, best -228.7 ps | `runs/spares.rst` |
 | Metal-only ECO 2 | missed after three attempts (-1,339.5 ps, or too few spares) | `runs/spares.rst` |
 | All-layer ECO 1 on the partition | flow: routed -24.3 ps, repaired +6.6 ps, hold +8.7 ps, 91 cells added or moved | `runs/eco.rst` |
-| All-layer ECO 2 on the top | on the top of `835cdc3`: routed -605.1 ps, repaired +3.5 ps (flow, layout mode), hold +9.8 ps, 274 cells added or moved. On earlier tops: six-row top -302.1 and +5.9 ps (287 cells); seven-row top with the stage of `ef43cfa` -1,411.0 and -149.8 ps (457 cells), with that of `28eb5c5` -552.5 and +1.7 ps (262 cells) | `runs/eco.rst` |
-| CI (`.ci/run` on a clean clone of `835cdc3`, empty home folder, `THREADS=4`) | @CI_RESULT@ | |
+| All-layer ECO 2 on the top | on the top of `9a595c1`: routed -561.7 ps, repaired +3.1 ps (flow, layout mode), hold +9.4 ps, 190 cells added or moved. On earlier tops: six-row top -302.1 and +5.9 ps (287 cells); seven-row top with the stage of `ef43cfa` -1,411.0 and -149.8 ps (457 cells), with that of `28eb5c5` -552.5 and +1.7 ps (262 cells) | `runs/eco.rst` |
+| CI (`.ci/run` on a clean clone of `9a595c1`, empty home folder, `THREADS=4`) | passes (exit 0, 25 min); the floorplan checks find no register over 23.9 um (partition) and 23.1 um (CI's top) from a cluster. On `835cdc3` it had failed that check on the top (25.3 um) | `runs/spares.rst` |
 | Release run (`make signoff` from an empty build folder) | none on the layouts of `835cdc3`. The last one ran on `ef43cfa`, before the drain-start mend: partition base and ECO 1 partition SIGNOFF PASS, top base and ECO 2 top SIGNOFF FAIL (record, and -150.5 ps with 457 cells) | `runs/release.rst` |
 
 The ECO revision of release 1.1 is all-layer at both levels, since the top's
@@ -87,8 +92,11 @@ its runs reached. The lock check reads "not applicable" in a checkout that has
 no locked copy beside it, as in CI. The figures below equal release 1.0's,
 since the layouts were rebuilt to the same result.
 
-Figures come from the layouts named in the last column (records under
-`runs/`) and the whole sign-off runs in `runs/signoff/`. The base layouts
+The table below gives release 1.0.1's figures. For the layouts of `9a595c1`,
+every target that the sign-off judges passed in the runs above but the slew
+limit on the ECO 2 top, and the reports are in `runs/signoff-1.1/`. Figures come from the layouts named in
+the last column (records under `runs/`) and the whole sign-off runs in
+`runs/signoff/`. The base layouts
 rest on the flow and RTL of commit `3d41806`, the ECO layouts on the ECO
 stage of commit `42bd501` and the ECO RTL of commit `e184874`. Every SRAM
 has a typical-only timing view, so every slack and power figure is an
