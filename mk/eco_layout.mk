@@ -162,3 +162,19 @@ eco-equivalence-engine: $(ECO_EEQ)/in/ref.v $(ECO_EEQ)/in/net.v
 
 .PHONY: eco2-engine
 eco2-engine: $(ECO_EB)/6_final.gds $(ECO_EB)/cells.txt
+
+# Every gate of a patch must drive a load. The check must name the eight
+# unloaded gates of the case, and pass both written patches.
+.PHONY: eco-patch-loads
+eco-patch-loads: $(ECO_PB)/eco.patch $(ECO_EB)/eco.patch
+	@mkdir -p $(ECO_BUILD)/patch-loads
+	@if $(PYTHON) scripts/eco_cone.py --check-patch tests/cases/eco_unloaded.patch > $(ECO_BUILD)/patch-loads/case.log 2>&1; then \
+	  echo "eco-patch-loads: FAIL, the check passed the case's unloaded gates"; exit 1; fi
+	@grep -q "FAIL, 8 new gates drive no load: eco2_g113 eco2_g114 eco2_g116 eco2_g117 eco2_g118 eco2_g119 eco2_g120 eco2_g121$$" \
+	  $(ECO_BUILD)/patch-loads/case.log || { cat $(ECO_BUILD)/patch-loads/case.log; echo "eco-patch-loads: FAIL, the case failed without naming its eight gates"; exit 1; }
+	$(PYTHON) scripts/eco_cone.py --check-patch $(ECO_PB)/eco.patch
+	$(PYTHON) scripts/eco_cone.py --check-patch $(ECO_EB)/eco.patch
+	@echo "eco-patch-loads: PASS, the case's eight unloaded gates were named and both patches load every gate"
+
+# The patches belong to the ECO revision, so only its own checks run this
+own-checks-layout: $(if $(filter $(ECO_TREE),$(BENCH_ROOT)),eco-patch-loads)

@@ -633,6 +633,38 @@ class Patch:
         return text
 
 
+def unloaded_cells(lines):
+    """New gates of a written patch whose outputs reach no load, with the
+    gates that feed only them"""
+    cells = []
+    outputs = {}
+    users = {}
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.match(r"cell (\S+) ", line)
+        if match:
+            cells.append(match[1])
+            continue
+        match = re.match(r"drive \{(.+?)\} \S+ (\S+)$", line)
+        if match:
+            outputs.setdefault(match[1], []).append(match[2])
+            continue
+        match = re.match(r"(?:connect|endpoint) \{(.+?)\} \S+ \{net (\S+)\}$", line) or \
+            re.match(r"port \{(.+?)\} \{net (\S+)\}$", line)
+        if match:
+            users.setdefault(match[2], set()).add(match[1])
+        elif not re.match(r"(net|flop|connect|endpoint|port) ", line):
+            raise ValueError(f"unparsed patch line: {line}")
+    dead = set()
+    while True:
+        more = [cell for cell in cells if cell not in dead
+                and all(not (users.get(net, set()) - dead) for net in outputs.get(cell, []))]
+        if not more:
+            return [cell for cell in cells if cell in dead]
+        dead |= set(more)
+
+
 def chain_input(netlist, instance, pin):
     """First pin of the buffer chain that serves an endpoint alone
 
@@ -875,16 +907,29 @@ def apply_edits(layout, edits, patch_cells):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--layout", required=True, help="netlist of the routed database")
-    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--layout", help="netlist of the routed database")
+    parser.add_argument("--patched", help="synthesized netlist of the patched RTL")
+    parser.add_argument("--liberty", nargs="+")
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="input ports held, as NAME=VALUE")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--limit", type=int, help="most cells the patch may add")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--abc", default="yosys-abc", help="ABC, for the proof of the patched layout")
-    parser.add_argument("--out", required=True, help="patch for the layout stage")
+    parser.add_argument("--out", help="patch for the layout stage")
+    parser.add_argument("--check-patch", help="only check a written patch for gates without loads")
     args = parser.parse_args()
+
+    if args.check_patch:
+        with open(args.check_patch) as source:
+            dead = unloaded_cells(source.read().splitlines())
+        if dead:
+            raise SystemExit(f"eco_cone: FAIL, {len(dead)} new gates drive no load: {' '.join(dead[:20])}")
+        log(f"{args.check_patch}: every new gate drives a load")
+        log("PASS")
+        return
+    for name in ("layout", "patched", "liberty", "out"):
+        if not getattr(args, name):
+            parser.error(f"--{name} is required")
 
     began = time.time()
     cells = read_liberty(args.liberty)
@@ -1013,11 +1058,18 @@ def main():
             patch.edits.append(("connect", instance, "D", patch.resolve(patched.pin_net[(instance, "D")])))
         moved = []
         for net, partner in redriven.items():
+            # Copy the partner's logic only where a load moves to it: a net
+            # whose loads all keep the old logic would leave the copy without
+            # loads
+            loads = [(kind, name, pin) for kind, name, pin in layout.loads.get(net, [])
+                     if (kind == "cell" and not keeps_old(name, pin)) or kind == "port"]
+            if not loads:
+                continue
             source = patch.resolve(partner)
-            for kind, name, pin in layout.loads.get(net, []):
-                if kind == "cell" and not keeps_old(name, pin):
+            for kind, name, pin in loads:
+                if kind == "cell":
                     moved.append(("endpoint", name, pin, source))
-                elif kind == "port":
+                else:
                     moved.append(("port", name, None, source))
         for key in sorted(driven):
             moved += drive_endpoint(key)
@@ -1080,6 +1132,10 @@ def main():
         raise SystemExit(f"eco_cone: FAIL, {copied + flops} cells added, over the limit of {args.limit}")
     if not changed and not added:
         raise SystemExit("eco_cone: FAIL, the patched netlist changes no endpoint")
+    dead = unloaded_cells(patch.lines())
+    if dead:
+        raise SystemExit(f"eco_cone: FAIL, {len(dead)} new gates drive no load: {' '.join(dead[:20])}")
+    log("every new gate drives a load")
     log("PASS")
 
 
