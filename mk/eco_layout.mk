@@ -164,9 +164,11 @@ eco-equivalence-engine: $(ECO_EEQ)/in/ref.v $(ECO_EEQ)/in/net.v
 eco2-engine: $(ECO_EB)/6_final.gds $(ECO_EB)/cells.txt
 
 # Every gate of a patch must drive a load. The check must name the eight
-# unloaded gates of the case, and pass both written patches.
+# unloaded gates of the case, and pass both written patches. It reads the
+# patches as built and makes none, since the ECO revision's own checks set
+# the base folders to the ECO layouts; a missing patch fails it.
 .PHONY: eco-patch-loads
-eco-patch-loads: $(ECO_PB)/eco.patch $(ECO_EB)/eco.patch
+eco-patch-loads:
 	@mkdir -p $(ECO_BUILD)/patch-loads
 	@if $(PYTHON) scripts/eco_cone.py --check-patch tests/cases/eco_unloaded.patch > $(ECO_BUILD)/patch-loads/case.log 2>&1; then \
 	  echo "eco-patch-loads: FAIL, the check passed the case's unloaded gates"; exit 1; fi
