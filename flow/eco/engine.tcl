@@ -53,11 +53,85 @@ foreach entry [dict get $patch flops] {
   lappend touched $leaf $chain_net
 }
 
-# Sweep the old logic and route what changed
+# Sweep the old logic
 set removed [sweep_dead_logic [dict get $patch old_nets]]
 foreach entry [dict get $patch moved] {
   lappend touched {*}[lrange $entry 1 2]
 }
+
+# Nets of the given cells whose pins span more than reach (um), by half the
+# perimeter of their box, and the cells on them
+proc long_nets {cells reach} {
+  set reach [ord::microns_to_dbu $reach]
+  set nets {}
+  set on {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+          || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $reach} {
+        dict set nets [$net getName] $span
+        foreach other [$net getITerms] {
+          dict set on [[$other getInst] getName] [$other getInst]
+        }
+      }
+    }
+  }
+  return [list $nets [dict values $on]]
+}
+
+# Split the new logic's long wires. A new register stands beside its data
+# logic and the gate that reads it back beside the read multiplexer, up to
+# 225 um away, and the flow's extraction reads the slew at the far end of
+# such a wire up to a third under sign-off's (228 against 334 ps at an ECO 2
+# gate on the top of 9a595c1, whose limit is 320). Repair may buffer only
+# those nets: every other net, the other nets of their cells too, is held.
+# Splitting each wire at 100 um leaves a segment at most a fifth of the RC
+# of the 220 um wires that failed.
+set long_reach 100.0
+lassign [long_nets $new_cells $long_reach] long on_long
+if {[dict size $long]} {
+  set masters [master_snapshot]
+  set held [hold_outside $on_long]
+  foreach inst $on_long {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![dict exists $long [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
+  repair_design -max_wire_length $long_reach
+  release $held
+  set buffered [changed_cells $masters]
+  legalize_only $buffered
+  lappend touched {*}[dict keys $long] {*}[cell_nets $buffered]
+  set spans [lmap span [dict values $long] { ord::dbu_to_microns $span }]
+  puts [format "eco: %d nets of the new logic span over %.0f um, the longest %.1f um; repair changed %d cells on them" \
+    [dict size $long] $long_reach [tcl::mathfunc::max {*}$spans] [llength $buffered]]
+  lassign [long_nets [concat $new_cells $buffered] $long_reach] still
+  puts "eco: [dict size $still] nets of the new logic span over $long_reach um after repair"
+}
+
+# Route what changed
 set rerouted [drop_wires [concat $touched [cell_nets $new_cells]]]
 puts "eco: [llength $rerouted] nets to route again"
 global_route -end_incremental
