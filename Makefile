@@ -443,6 +443,7 @@ signoff-engine: $(EB)/6_final.def $(EB)/6_final.gds
 .PHONY: ci
 ci:
 	$(TEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(MAKE) eco-patch-loads-case
 	$(SIGNOFF) run signoff/nnp_partition.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-partition
 	$(SIGNOFF) run signoff/nnp_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-engine
 	$(MAKE) place-partition

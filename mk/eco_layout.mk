@@ -164,16 +164,19 @@ eco-equivalence-engine: $(ECO_EEQ)/in/ref.v $(ECO_EEQ)/in/net.v
 eco2-engine: $(ECO_EB)/6_final.gds $(ECO_EB)/cells.txt
 
 # Every gate of a patch must drive a load. The check must name the eight
-# unloaded gates of the case, and pass both written patches. It reads the
-# patches as built and makes none, since the ECO revision's own checks set
-# the base folders to the ECO layouts; a missing patch fails it.
-.PHONY: eco-patch-loads
-eco-patch-loads:
+# unloaded gates of the case (in CI too), and pass both written patches. It
+# reads the patches as built and makes none, since the ECO revision's own
+# checks set the base folders to the ECO layouts; a missing patch fails it.
+.PHONY: eco-patch-loads-case eco-patch-loads
+eco-patch-loads-case:
 	@mkdir -p $(ECO_BUILD)/patch-loads
 	@if $(PYTHON) scripts/eco_cone.py --check-patch tests/cases/eco_unloaded.patch > $(ECO_BUILD)/patch-loads/case.log 2>&1; then \
 	  echo "eco-patch-loads: FAIL, the check passed the case's unloaded gates"; exit 1; fi
 	@grep -q "FAIL, 8 new gates drive no load: eco2_g113 eco2_g114 eco2_g116 eco2_g117 eco2_g118 eco2_g119 eco2_g120 eco2_g121$$" \
 	  $(ECO_BUILD)/patch-loads/case.log || { cat $(ECO_BUILD)/patch-loads/case.log; echo "eco-patch-loads: FAIL, the case failed without naming its eight gates"; exit 1; }
+	@echo "eco-patch-loads: the case's eight unloaded gates were named"
+
+eco-patch-loads: eco-patch-loads-case
 	$(PYTHON) scripts/eco_cone.py --check-patch $(ECO_PB)/eco.patch
 	$(PYTHON) scripts/eco_cone.py --check-patch $(ECO_EB)/eco.patch
 	@echo "eco-patch-loads: PASS, the case's eight unloaded gates were named and both patches load every gate"

@@ -66,16 +66,16 @@ nnp_partition_eco,bench_single_record_cycles,300
 nnp_partition_eco,bench_small_atoms_neighbors_per_kcycle,973.5
 nnp_partition_eco,bench_workload_end_ns,85251.3
 nnp_partition_eco,bench_workload_start_ns,52202.4
-nnp_partition_eco,cell_area_um2,15794.5
+nnp_partition_eco,cell_area_um2,15794.2
 nnp_partition_eco,core_area_um2,41721.7
 nnp_partition_eco,die_area_um2,43505.8
-nnp_partition_eco,eco_cells,91
+nnp_partition_eco,eco_cells,89
 nnp_partition_eco,excepted_endpoints,0
 nnp_partition_eco,exceptions,2
 nnp_partition_eco,hold_slack_ns,0.008634
 nnp_partition_eco,period_ns,0.937
-nnp_partition_eco,power_mw,67.3685
-nnp_partition_eco,setup_slack_ns,0.014826
+nnp_partition_eco,power_mw,67.3683
+nnp_partition_eco,setup_slack_ns,0.011657
 nnp_partition_eco,synth_cells,84153
 nnp_partition_eco,timed_endpoints,78426
-nnp_partition_eco,wire_length_um,591227
+nnp_partition_eco,wire_length_um,591184
