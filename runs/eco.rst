@@ -7,9 +7,10 @@ synthesizes the patched RTL (``make eco-tree`` applies the patches in
 ``eco/`` to a copy of the committed tree), finds the registers whose
 next-state logic changed and the new ones, copies their fan-in cones into
 the database, and proves on random patterns and then exhaustively over the
-changed cones that no endpoint differs from the patched netlist. New cells
-start in the reserved room where their logic is near it, and beside their
-logic otherwise. New registers take an existing leaf of the clock tree and
+changed cones that no endpoint differs from the patched netlist; every
+copied gate must drive a load. New cells start in the reserved room where
+their logic is near it, and beside their logic otherwise, and at the top the
+new logic's wires over 100 um are split before routing. New registers take an existing leaf of the clock tree and
 are stitched into an existing chain between two registers close by. Only the
 touched nets are routed again, repair is limited to the new logic's
 neighbourhood with every other cell locked, and the clock trees keep their
@@ -319,3 +320,59 @@ The flow's repaired slack is in layout mode. The same stage on the top of
 commit 835cdc3 (seven rows, the mend alone) had routed at -605.1 ps and
 repaired to +3.5 ps with 274 cells. ECO 1 on the partition, which neither
 change touches, gave the same figures as before (+6.6 ps, 91 cells).
+
+Unloaded gates and long wires
+-----------------------------
+
+The whole sign-off of the ECO 2 top of 9a595c1 failed one slew limit:
+``eco2_g119/C``, 0.34 ns against at most 0.32 at SS, in both modes. The
+gate drove nothing. The cone extraction resolved the partner of every
+layout net that it drives anew, and then moved only the loads that reach a
+changed endpoint; where none did, the copied cone stayed without loads. The
+ECO 2 patch held nine such gates (``eco2_g98``, ``g113``, ``g114``, ``g116``
+to ``g121``) and the ECO 1 patch two (``eco1_g35``, ``g36``). The stage
+placed ``eco2_g119`` beside the read multiplexer and its driver
+``eco2_g121`` beside its own inputs, 217 um away, and the flow read 290 ps
+at the end of that wire where sign-off read 340.
+
+The extraction now copies a partner's logic only where a load moves to it,
+and fails a patch in which a new gate drives no load (``make
+eco-patch-loads``, which must name the eight unloaded gates of the case
+``tests/cases/eco_unloaded.patch`` and pass both built patches; the case
+alone runs in CI). ECO 1 then copies 87 gates in place of 89, and ECO 2 122
+in place of 131.
+
+A sign-off run of the slack and electrical groups on the ECO 2 top built so
+(commit 6fa442d) failed the same limit at another gate: ``eco2_g117/B2`` and
+``B3``, 0.334 ns. Their net runs 224 um from the new register
+``u_regs.energy_overflow``, which stands beside its data logic, to the gate
+that reads it back beside the read multiplexer. Repair had put a BUFx5 at
+the driver, and the flow read 228 ps at the far end. Seventeen nets of the
+new logic spanned over 100 um, the longest 312.5 um. The stage now runs
+``repair_design -max_wire_length 100`` on those nets alone, every other net
+held, before the first route (commit 1e4fadf). Two of them were not split
+and remain about 225 um long, each driven by a strong cell that repair
+chose (a BUFx16f and a CKINVDCx20); sign-off's slew limit holds on both.
+
+Built at commit 1e4fadf in the working build folder::
+
+  eco: 152 cells added, 30 of them registers, 17 pins moved to new logic
+  eco: 17 nets of the new logic span over 100 um, the longest 312.5 um; repair changed 49 cells on them
+  eco: routed slacks (setup hold) slow {-25.38 21.19} fast {234.88 9.41}
+  eco: repair changed 4 of 5026 cells near the new logic
+  eco: repaired slacks (setup hold) slow {4.58 21.19} fast {234.92 9.41}
+  eco: 152 cells added, 38 removed, 0 routing violations
+  eco_cells: 193 cells added or moved, limit 400
+
+The stage's own figure at its end is +3.8 ps (layout mode). Splitting the
+long wires also took the routed slack from -493.3 ps (the same stage
+without it) to -25.4 ps, since the widened energy path crossed the same
+wires. ECO 1 on the partition, with its two unloaded gates gone::
+
+  eco: 88 cells added, 1 of them registers, 74 pins moved to new logic
+  eco: routed slacks (setup hold) slow {-21.92 20.97} fast {176.12 8.68}
+  eco: repaired slacks (setup hold) slow {4.24 21.55} fast {176.12 8.69}
+  eco: 88 cells added, 62 removed, 0 routing violations
+  eco_cells: 89 cells added or moved, limit 250
+
+The whole sign-offs of both ECO layouts are in ``release.rst``.

@@ -1,6 +1,57 @@
 Release run
 ===========
 
+ECO layouts again: whole sign-offs at 6fa442d and 1e4fadf
+--------------------------------------------------------
+
+The ECO 2 top of 9a595c1 failed one slew limit (below). The cause was a
+gate without loads that the cone extraction had copied, and then a long
+wire of the new logic (``eco.rst``, "Unloaded gates and long wires").
+Commit 6fa442d mends the extraction, which changes both ECO layouts, and
+commit 1e4fadf splits the new logic's long wires in the ECO 2 stage. The
+base layouts did not change. Both ECO layouts were built again and had a
+whole sign-off each, one at a time, in the working build folder on
+2026-12-23. This is not a release run. Times are UTC.
+
+========  ==============================================================
+Start     Step
+========  ==============================================================
+12:48     ECO 1 and ECO 2 built again with the extraction of 6fa442d
+13:10     ``nnp_partition_eco`` sign-off with ``--record``
+13:38     sign-off's slack and electrical groups alone on the ECO 2 top
+          (its own output folder): failed, slew 0.334 ns at
+          ``eco2_g117/B2`` and ``B3``
+14:05     ECO 2 built again with the stage of 1e4fadf; the same two
+          groups passed at 14:25
+14:26     ``nnp_engine_eco`` sign-off with ``--record``
+14:47     CI on a clean clone of 807d24a, passed at 15:50
+16:07     ECO own checks of the layouts and on the sign-offs, ended 17:06
+========  ==============================================================
+
+===================  =======================================  =======  =====  ======  ========
+Layout               Verdict                                  Setup    Hold   Power   Cells
+                                                              (ps)     (ps)   (mW)    changed
+===================  =======================================  =======  =====  ======  ========
+nnp_partition_eco    SIGNOFF PASS with ``--record``, 29       +11.7    +8.6   67.37   89
+                     passed
+nnp_engine_eco       SIGNOFF PASS with ``--record``, 30       +15.2    +9.0   315.69  193
+                     passed
+===================  =======================================  =======  =====  ======  ========
+
+Both ran with ``--record``, since their layouts changed; the partition's
+"record" item is then not applicable, so it counts 29 passed where its
+earlier run under ``--release`` counted 30. The base layouts' runs below
+stand. The result lines are in ``signoff-1.1/``.
+
+Every own check of the ECO revision's layouts and sign-offs passed:
+``eco-patch-loads`` (the case's eight unloaded gates named, both patches
+load every gate), scan shift through all 4 and 17 chains (the chains'
+lengths and inversions equal those of 9a595c1), SLVT 0.0%, flat timing
+(setup/hold) func SS +11.7/+21.2 ps, func FF +213.5/+8.6, shift SS
++433.5/+24.9, shift FF +645.4/+9.0, and IR drop over the levels 2.357% on
+VDD and 2.174% on VSS. The ECO revision's RTL checks were not run again,
+since its RTL and benches did not change.
+
 Drain-start mend: whole sign-offs at 9a595c1
 --------------------------------------------
 
@@ -75,9 +126,8 @@ The ECO 2 top fails the sign-off's electrical check on one pin::
           fail slew/func/SS: 1 pins over; worst eco2_g119/C 0.34 ns (at most 0.32)
           fail slew/shift/SS: 1 pins over; worst eco2_g119/C 0.34 ns (at most 0.32)
 
-``eco2_g119`` is an ``OA211x2`` that the ECO 2 stage added. The stage's
-repair fixed its setup and hold but left that input's slew over the limit.
-The cause was not looked into in this work, and no further run was made.
+``eco2_g119`` is an ``OA211x2`` that the ECO 2 stage added, and it drove
+nothing; the section above gives the cause and the runs that followed.
 The failing run still wrote its figures to ``runs/signoff.csv``, as
 ``--record`` does, so the record holds this layout's figures.
 Release 1.1: after the run on ef43cfa

@@ -26,20 +26,20 @@ nnp_engine_eco,bench_single_record_cycles,300
 nnp_engine_eco,bench_small_atoms_neighbors_per_kcycle,973.5
 nnp_engine_eco,bench_workload_end_ns,85251.3
 nnp_engine_eco,bench_workload_start_ns,52202.4
-nnp_engine_eco,cell_area_um2,9563.69
+nnp_engine_eco,cell_area_um2,9565.63
 nnp_engine_eco,core_area_um2,219283
 nnp_engine_eco,die_area_um2,223389
-nnp_engine_eco,eco_cells,190
+nnp_engine_eco,eco_cells,193
 nnp_engine_eco,excepted_endpoints,373
 nnp_engine_eco,exceptions,11
-nnp_engine_eco,hold_slack_ns,0.008981
+nnp_engine_eco,hold_slack_ns,0.008973
 nnp_engine_eco,max_delays_ns,0.937
 nnp_engine_eco,period_ns,0.937
-nnp_engine_eco,power_mw,315.703
-nnp_engine_eco,setup_slack_ns,0.01355
+nnp_engine_eco,power_mw,315.694
+nnp_engine_eco,setup_slack_ns,0.015173
 nnp_engine_eco,synth_cells,47375
 nnp_engine_eco,timed_endpoints,50973
-nnp_engine_eco,wire_length_um,732525
+nnp_engine_eco,wire_length_um,729851
 nnp_partition,bench_cycles,91194
 nnp_partition,bench_frame_neighbors_per_kcycle,927.7
 nnp_partition,bench_neighbors_per_kcycle,968.6

@@ -14,8 +14,9 @@ in `doc/integration.rst`.
 
 ## Status
 
-**At commit `9a595c1` three of the four layouts are signed off in whole runs;
-the ECO 2 top fails one slew limit, and release 1.1 is not released.** Commit `6f947da` mends the drain start. Before it, the sweep
+**At commit `1e4fadf` all four layouts are signed off in whole runs (the
+base layouts of `9a595c1`, the ECO layouts of `6fa442d` and `1e4fadf`);
+release 1.1 has no release run yet.** Commit `6f947da` mends the drain start. Before it, the sweep
 could start at the edge after CTRL.drain was set, while an atom accepted one
 cycle before, at or one cycle after that edge was still in the dispatcher.
 Its pair forces then landed on the entries that the sweep was passing, and
@@ -28,25 +29,30 @@ register 25.3 um from a spare cluster, so commit `9a595c1` gives the corner
 region an eighth row of clusters (`runs/spares.rst`). The partition rebuilt
 to the same DEF, netlist, LEF and Liberty views, the base top was laid out
 again, and ECO 1 and ECO 2 ran again on those by their stages
-(`runs/eco.rst`). Each of the four layouts then had a whole sign-off of its
+(`runs/eco.rst`). The ECO 2 top then failed one slew limit at a gate that
+drove nothing: the ECO cone extraction had copied logic whose loads all kept
+the old logic, nine gates in ECO 2 and two in ECO 1. Commit `6fa442d` copies
+a partner's logic only where a load moves to it and fails a patch with an
+unloaded gate (`make eco-patch-loads`), and commit `1e4fadf` has the ECO 2
+stage split the new logic's wires over 100 um, where the flow read a slew a
+third under sign-off's. Each of the four layouts had a whole sign-off of its
 own, one at a time, in the working build folder on 2026-12-23
 (`runs/release.rst`):
 
-| Layout | Verdict | Setup | Hold | Power | Cells added or moved |
-|---|---|---|---|---|---|
-| `nnp_partition` | SIGNOFF PASS under `--release`, 29 passed | +35.0 ps | +8.6 ps | 67.36 mW | |
-| `nnp_engine` | SIGNOFF PASS with `--record`, 29 passed | +31.2 ps | +9.0 ps | 315.61 mW | |
-| `nnp_partition_eco` | SIGNOFF PASS under `--release`, 30 passed | +14.8 ps | +8.6 ps | 67.37 mW | 91 |
-| `nnp_engine_eco` | SIGNOFF FAIL with `--record`, 29 passed, failed: electrical (slew 0.34 ns at `eco2_g119/C`, a new cell of ECO 2, against at most 0.32 ns, func and shift SS) | +13.6 ps | +9.0 ps | 315.70 mW | 190 |
+| Layout | Layout of | Verdict | Setup | Hold | Power | Cells added or moved |
+|---|---|---|---|---|---|---|
+| `nnp_partition` | `9a595c1` | SIGNOFF PASS under `--release`, 29 passed | +35.0 ps | +8.6 ps | 67.36 mW | |
+| `nnp_engine` | `9a595c1` | SIGNOFF PASS with `--record`, 29 passed | +31.2 ps | +9.0 ps | 315.61 mW | |
+| `nnp_partition_eco` | `6fa442d` | SIGNOFF PASS with `--record`, 29 passed | +11.7 ps | +8.6 ps | 67.37 mW | 89 |
+| `nnp_engine_eco` | `1e4fadf` | SIGNOFF PASS with `--record`, 30 passed | +15.2 ps | +9.0 ps | 315.69 mW | 193 |
 
-Both tops ran with `--record`, since their layouts changed, so
-`runs/signoff.csv` now holds their figures. The partitions ran under the
-release bars. Every own check passed in both revisions, flat timing included
-(func SS setup +35.0 ps in the base and +13.5 ps in the ECO revision,
-`runs/release.rst`). The ECO 2 top's slew miss is open: the ECO stage's
-repair must fix that pin and the top be signed off again. Release 1.1 also
-still needs its release run (`make signoff` from an empty build folder).
-Release 1.0.1 below stays the last release.
+The tops and the ECO 1 partition ran with `--record`, since their layouts
+changed, so `runs/signoff.csv` holds their figures; the base partition ran
+under the release bars. Every own check passed in both revisions, flat
+timing included (func SS setup +35.0 ps in the base and +11.7 ps in the ECO
+revision, `runs/release.rst`). Release 1.1 still needs its release run
+(`make signoff` from an empty build folder, about 4 h 45 min), which none of
+these runs is. Release 1.0.1 below stays the last release.
 
 | Item | State | Record |
 |---|---|---|
@@ -57,9 +63,9 @@ Release 1.0.1 below stays the last release.
 | Global route overflow, bases | partition 21 tracks on 21 gcell edges against the adjusted capacity, 0 against the full capacity; top 1,984 tracks on 1,848 edges adjusted, 0 full | router log `GRT-9010` |
 | Metal-only ECO 1 | missed after three attempts, best -228.7 ps | `runs/spares.rst` |
 | Metal-only ECO 2 | missed after three attempts (-1,339.5 ps, or too few spares) | `runs/spares.rst` |
-| All-layer ECO 1 on the partition | flow: routed -24.3 ps, repaired +6.6 ps, hold +8.7 ps, 91 cells added or moved | `runs/eco.rst` |
-| All-layer ECO 2 on the top | on the top of `9a595c1`: routed -561.7 ps, repaired +3.1 ps (flow, layout mode), hold +9.4 ps, 190 cells added or moved. On earlier tops: six-row top -302.1 and +5.9 ps (287 cells); seven-row top with the stage of `ef43cfa` -1,411.0 and -149.8 ps (457 cells), with that of `28eb5c5` -552.5 and +1.7 ps (262 cells) | `runs/eco.rst` |
-| CI (`.ci/run` on a clean clone of `9a595c1`, empty home folder, `THREADS=4`) | passes (exit 0, 25 min); the floorplan checks find no register over 23.9 um (partition) and 23.1 um (CI's top) from a cluster. On `835cdc3` it had failed that check on the top (25.3 um) | `runs/spares.rst` |
+| All-layer ECO 1 on the partition | flow, stage of `6fa442d`: routed -21.9 ps, repaired +4.2 ps, hold +8.7 ps, 89 cells added or moved | `runs/eco.rst` |
+| All-layer ECO 2 on the top | on the top of `9a595c1` with the stage of `1e4fadf`: routed -25.4 ps, repaired +3.8 ps (flow, layout mode), hold +9.4 ps, 193 cells added or moved (without the long wires' split: -493.3 and +2.5 ps, 169 cells, and a slew miss at sign-off). On earlier tops: six-row top -302.1 and +5.9 ps (287 cells); seven-row top with the stage of `ef43cfa` -1,411.0 and -149.8 ps (457 cells), with that of `28eb5c5` -552.5 and +1.7 ps (262 cells) | `runs/eco.rst` |
+| CI (`.ci/run` on a clean clone of `807d24a`, empty home folder, `THREADS=4`) | passes (exit 0, 39 min beside a sign-off run); the floorplan checks find no register over 23.9 um (partition) and 23.1 um (CI's top) from a cluster. On `835cdc3` it had failed that check on the top (25.3 um) | `runs/spares.rst` |
 | Release run (`make signoff` from an empty build folder) | none on the layouts of `835cdc3`. The last one ran on `ef43cfa`, before the drain-start mend: partition base and ECO 1 partition SIGNOFF PASS, top base and ECO 2 top SIGNOFF FAIL (record, and -150.5 ps with 457 cells) | `runs/release.rst` |
 
 The ECO revision of release 1.1 is all-layer at both levels, since the top's
@@ -92,9 +98,9 @@ its runs reached. The lock check reads "not applicable" in a checkout that has
 no locked copy beside it, as in CI. The figures below equal release 1.0's,
 since the layouts were rebuilt to the same result.
 
-The table below gives release 1.0.1's figures. For the layouts of `9a595c1`,
-every target that the sign-off judges passed in the runs above but the slew
-limit on the ECO 2 top, and the reports are in `runs/signoff-1.1/`. Figures come from the layouts named in
+The table below gives release 1.0.1's figures. For the layouts named in the
+status above, every target that the sign-off judges passed in the runs
+above, and the reports are in `runs/signoff-1.1/`. Figures come from the layouts named in
 the last column (records under `runs/`) and the whole sign-off runs in
 `runs/signoff/`. The base layouts
 rest on the flow and RTL of commit `3d41806`, the ECO layouts on the ECO
@@ -157,6 +163,11 @@ No check is open: `signoff/pending` is empty. Known limits, in short:
   random cycles rather than a proof.
 - Three mutants of the partition survive, and one more in the ECO 1
   partition, reasoned unobservable at the ports in `doc/design_review.rst`.
+- The ECO 2 stage's split of long wires left two nets of about 225 um,
+  each driven by a strong cell that repair chose; sign-off's slew limit
+  holds on both. The flow's extraction reads such a wire's slew up to a
+  third under sign-off's, so the stage's own figures do not show a slew
+  miss there (`runs/eco.rst`).
 - ECO 2 adds 30 registers where the requirements estimate two, since the
   saturation needs the whole raw energy, which the base revision cut to
   16 bits in the fitting network's rows. Most of its new cells stand beside
@@ -178,7 +189,7 @@ OpenROAD, KLayout, Verilator, the tools' Python 3.11 and the system's Python 3 w
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through placement with its equivalence check, `--early` runs of both levels, the floorplan check and the model tests |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through placement with its equivalence check, `--early` runs of both levels, the floorplan check, the model tests and the ECO patch check's case |
 | `make place-partition`, `make place-engine` | synthesis and placement of each level |
 | `make gds-partition`, `make gds-engine` | each level of the base revision to GDS |
 | `make eco-tree`, `make eco1-partition`, `make eco2-engine` | the ECO revision's sources (the committed tree with the patches in `eco/`), and ECO 1 and ECO 2 as all-layer stages on the routed base layouts |
@@ -186,7 +197,7 @@ OpenROAD, KLayout, Verilator, the tools' Python 3.11 and the system's Python 3 w
 | `make check-floorplan`, `make floorplan-spare-hole` | the floorplan check of both placed levels, spares included, and its run on a copy with one spare cluster taken out, which must fail |
 | `make views` | the hand-off views of both levels and revisions: GDS, LEF, Liberty and SPEF at each corner, netlist, and SDC per mode (`make views-base` for the base alone) |
 | `make signoff` | the release run: every layout of both revisions from the committed files, the whole sign-off of the four layouts one at a time under the release bars, the project's own checks and the views beside them (4 h 45 min at THREADS=8); phases and times go to `build/signoff.log` |
-| `make own-checks` | four-state reset check, the crossbar benches with their fault runs (ECO revision) and the bank monitor, the control and wrap runs, the forward-budget monitor and its fault run, scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share (`own-checks-rtl`, `own-checks-layout` and `own-checks-signoff` run each group) |
+| `make own-checks` | four-state reset check, the crossbar benches with their fault runs (ECO revision) and the bank monitor, the control and wrap runs, the forward-budget monitor and its fault run, the ECO patches' load check with its case (ECO revision), scan shift through every chain, flat timing, the IR drop summed over the levels, SLVT share (`own-checks-rtl`, `own-checks-layout` and `own-checks-signoff` run each group) |
 
 `build/` holds all results and is never committed. Make it a link to a
 folder outside the checkout if you want results to survive a clean clone.
